@@ -1,0 +1,220 @@
+Farbauti-XS specification
+=========================
+
+Farbauti-XS is the exchange spine of one processor column of 64 tiles. In the exchange phase every tile drives its own bus of 32 data bits and a valid bit into a ring of eight slices, and the bus advances one slice per cycle until every other slice has seen it. Every tile also receives one word per cycle, picked from the 64 buses of the column by a 64:1 multiplexer whose select the compiler scheduled. There are no addresses, no arbitration and no back-pressure.
+
+The column is built from eight identical hardened slices, ``exchange_slice`` (``u_slice_0`` to ``u_slice_7``), and the top level ``exchange_spine``. Ports and registers are listed in the interface chapter (interface.rst), and the floorplans are derived in the floorplan chapter (floorplan.rst).
+
+Conventions
+-----------
+
+Cycle *n* of a clock is the period that ends at its rising edge *n*. A value presented in cycle *n* is sampled at edge *n*, and a register loaded at edge *n* shows its new value in cycle *n* + 1. All sizes are for ``TILES_PER_SLICE`` = 8 (T), which is set in ``exchange_pkg``.
+
+Units
+-----
+
+=========================  ==================  ===================================================================
+Unit                       Level               Function
+=========================  ==================  ===================================================================
+``ring_stage``             slice               registers the 56 ring buses and forwards them one hop
+``injection_stage``        slice               injection registers of the eight local tiles
+``select_path``            slice               registers the selects and fans them out to the multiplexers
+``receive_crossbar``       slice               eight 64:1 multiplexers of 33 bits and the receive registers
+``slice_apb``              slice               lane enables, valid-error capture, slice ID, on ``pclk``
+``slice_clocking``         slice               reset and ``exchange_en`` pin registers, drain window, group clocks
+``turn_stage``             top, two instances  turn registers of one turn, 1,848 bits
+``apb_fanout``             top                 slice select decode, read data OR, unmapped answer
+``scan_clock_controller``  top                 shift phases, capture pulses, internal scan enable
+``clock_gate``             wrapper             integrated clock gate with test enable
+``clock_mux``              wrapper             selection between two clocks that are low when it switches
+``synchronizer``           wrapper             two-stage synchronizer without reset
+``reset_synchronizer``     wrapper             asynchronous assertion, synchronous release
+=========================  ==================  ===================================================================
+
+There are no memories.
+
+Data path
+---------
+
+Ring lanes are numbered by distance, so every slice is identical. Input lane group *g* (0 to 6) of a slice carries the eight buses injected *g* + 1 slices upstream. The ring stage registers all 56 input buses. Output group 0 is the slice's own injection registers, and output group *g* is the registered input group *g* - 1. Input group 6 has reached every slice and is not forwarded. Every ring register drives its output port buffer and the eight receive multiplexers with no logic between, so a word crosses the channel register to register.
+
+The receive multiplexer of each tile takes 64 inputs: the slice's own injection registers (group 0) and the seven registered ring groups. A select *s* = 8 *h* + *t* picks the bus of local tile *t* in the slice *h* hops upstream. For T below 8, a select at or above 8T gives a word with valid low.
+
+The top closes the ring as two columns of four slices. Slices 0 to 3 pass the ring upward and slices 4 to 7 downward. The top turn bank registers the ring from slice 3 to slice 4, and the bottom turn bank from slice 7 to slice 0, so each turn crossed adds one cycle.
+
+Pipeline
+~~~~~~~~
+
+============  =====================================================================
+Cycle         Event
+============  =====================================================================
+*c*           tile presents ``tile_tx_data``, ``tile_tx_valid`` and ``tile_rx_sel``
+edge *c*      injection and select registers load
+*c* + 1       receive multiplexers settle, the ring carries the word one hop
+edge *c* + 1  receive register loads
+*c* + 2       ``tile_rx_data`` and ``tile_rx_valid`` show the word
+============  =====================================================================
+
+A word sent in cycle *c* from *h* hops upstream, across *u* turns, reaches the receive port in cycle *c* + 2 + *h* + *u*, and its select is presented in cycle *c* + *h* + *u*. The local latency of 2 cycles is within the required 3. The spare cycle is kept for a receive register at the tile edge, should placed timing need it.
+
+Exchange phase
+--------------
+
+``exchange_en`` is registered once at the top near its port and again at each slice's pin and at each turn bank. A transmit in cycle *m* is accepted when ``exchange_en`` was high in cycle *m* - 2, ``tile_tx_valid`` is high, the lane is enabled and the slice is out of reset. An accepted transmit sets the injection valid bit, and the word enters the ring.
+
+After the last accepted cycle *L* of a phase, the clock gates of the slices and of the turn banks stay open for the drain window of 12 cycles (``DRAIN_CYCLES``), through edge *L* + 12. The longest path delivers its word in cycle *L* + 11, and the valid bits clear by draining, since nothing valid enters after the phase. ``tile_rx_valid`` is therefore low from cycle *L* + 12 until the next phase.
+
+Clock gating
+~~~~~~~~~~~~
+
+The ring, injection, select, turn and receive registers, valid bits included, are clock-gated outside the exchange phase and its drain window. The gate enable is the registered ``exchange_en`` of the slice or turn bank, or a running drain count, or reset. Gates are placed with their registers, and the enable net is what fans out.
+
+The injection and receive data bits of a lane are also gated by its lane enable. Their valid bits are not: they are clocked whenever the phase or drain window is open, and their inputs are forced low while the lane is disabled. A disabled lane can therefore never hold a valid word, and its receive valid reads low.
+
+Data bits have no reset. Valid bits, select registers and control registers are reset, and their gates are open while reset is asserted.
+
+Lane enables
+------------
+
+``LANE_EN`` holds one enable bit for each local tile in the ``pclk`` domain, reset to all ones. Each bit crosses into ``xclk`` through its own two-stage synchronizer without reset. A write therefore takes effect on transmits two or three ``xclk`` cycles after the write's ``pclk`` edge (the interface chapter gives the exact cycles).
+
+A disabled lane accepts no transmit, and a transmit valid on it is a valid error. Its receive valid reads low, and its receive data holds.
+
+Valid-error capture
+-------------------
+
+A valid error is ``tile_tx_valid`` high in a cycle in which the transmit would be accepted except that the lane is disabled. It sets a sticky bit of that lane in the ``xclk`` domain. The level of each sticky bit crosses into ``pclk`` through a synchronizer, and ``VALID_ERR`` shows it.
+
+A write of one to a ``VALID_ERR`` bit starts a clear handshake:
+
+#. The clear request of that bit rises in ``pclk`` at the write's edge.
+#. It reaches ``xclk`` through a synchronizer. At the first ``xclk`` edge at which it is seen high, the sticky bit is cleared, unless a new valid error sets it at the same edge. The set wins.
+#. The acknowledge, a registered copy of the synchronized request, returns to ``pclk`` through a synchronizer, and the request falls when it is seen.
+#. The handshake ends when the returned acknowledge has fallen.
+
+While the handshake runs, the bit reads zero. A read after its end shows the synchronized sticky bit, which by then reflects the clear. For ``pclk`` at 100 MHz and ``xclk`` at 1.1 GHz the handshake lasts at most 8 ``pclk`` cycles. A write of one to a bit whose handshake is still running is ignored.
+
+Resets
+------
+
+``xrst_n`` and ``presetn`` are asynchronous at the spine's ports. Each is synchronized once at the top by a ``reset_synchronizer`` of two stages and registered once more at the top, from where it reaches every slice, each turn bank and the APB fan-out. There it is registered again beside the pin and used as a synchronous reset. The whole column therefore leaves reset on one edge. Synchronous resets are used because the ASAP7 scan flip-flops have no asynchronous reset.
+
+Let *r* be the first edge of the domain's clock at which the port reset is sampled high by the synchronizer. The reset register beside each slice's pin is released at edge *r* + 3, and the registers behind it act normally from edge *r* + 4.
+
+=================================  ===============================================================================
+Reset                              Effect
+=================================  ===============================================================================
+``xrst_n`` alone                   Clears every valid bit, select register and control register in the ``xclk``
+                                   domain: ring, turn, injection and receive valid bits, the ``exchange_en``
+                                   registers, the drain counts and the ``VALID_ERR`` sticky bits. Words in flight
+                                   are lost. The lane enables and every synchronizer stage keep their values.
+                                   If *a* is the first ``xclk`` edge after ``xrst_n`` falls at the port,
+                                   ``tile_rx_valid`` is low from cycle *a* + 3.
+``presetn`` alone                  Clears the APB interface and the clear requests, and returns ``LANE_EN`` to all
+                                   ones. Exchange traffic of enabled lanes continues. A disabled lane is enabled
+                                   again two or three ``xclk`` cycles after the reset reaches the slice.
+=================================  ===============================================================================
+
+First transfers after a reset:
+
+* ``xrst_n``: the top's ``exchange_en`` register acts from edge *r* + 3 and the slice's from *r* + 4. The first transmit that can be accepted is in cycle *r* + 5, and only when ``exchange_en`` was high in cycle *r* + 3. A transmit in cycle *r* + 4 is never accepted.
+* ``presetn``: a slice or the unmapped decoder first accepts an APB transfer at edge *r* + 4. A transfer that started earlier waits with ``apb_pready`` low and completes then.
+
+Both resets must be asserted for at least four cycles of both ``xclk`` and ``pclk`` after power-up, with both clocks running, so that every synchronizer stage is flushed.
+
+APB
+---
+
+``apb_fanout`` decodes ``apb_paddr[11:8]`` into the eight slices' ``apb_psel``, passes the other APB inputs to all slices, and ORs the slices' ``apb_prdata`` and ``apb_pready``. Values 8 to 15 are answered by the fan-out itself, with ``apb_pslverr`` from a register. Every APB output of a slice and of the spine starts at a register, because the port budgets leave no time for a decoder and a read multiplexer between the ports. A slice captures its read data and ``apb_pready`` at the edge at which it accepts a transfer, normally the end of the setup phase, and drives zero otherwise.
+
+Clocks
+------
+
+===================  ============================  ========  ==============================================================
+Clock                Source                        Period    Drives
+===================  ============================  ========  ==============================================================
+``xclk``             port, through the controller  0.909 ns  ring, injection, select, receive, turn and control registers
+``pclk``             port                          10 ns     ``slice_apb`` and the APB reset registers
+``tclk``             tester port                   2.5 ns    ``scan_clock_controller``
+``shift_clk0`` to 3  ``tclk`` divided by 4         10 ns     every scan flip-flop in ``shift``, rising at 0, 2.5, 5, 7.5 ns
+===================  ============================  ========  ==============================================================
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. ``pclk`` and ``tclk`` are asynchronous to ``xclk``.
+
+Each shift phase is ``tclk`` passed by a clock gate in every fourth period, so it is high for 1.25 ns in 10 ns, and the four phases never overlap. The top defines them as generated clocks at the outputs of those gates.
+
+Modes
+-----
+
+===========  =============  ===========  =================================================
+Mode         ``scan_mode``  ``scan_en``  Clocks at the registers
+===========  =============  ===========  =================================================
+``func``     0              0            ``xclk``, ``pclk``
+``capture``  1              0            two ``xclk`` pulses from the controller, ``pclk``
+``shift``    1              1            ``shift_clk0`` to ``shift_clk3``
+===========  =============  ===========  =================================================
+
+Scan clock controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller follows the on-chip clock control of *At-speed test design with on-chip PLL clock*, section 3, and of *Design and implementation of scan chain test for a dual-core SoC chip*, section 3.2. Scan enable is never timed at speed.
+
+In ``func`` the controller passes ``xclk`` to the slices and turn banks, holds the shift phases low and holds the internal scan enable low. Its state is held idle while ``scan_mode`` is low, which serves as its reset.
+
+In ``shift`` it holds ``xclk`` off. The port ``scan_en`` is synchronized into ``tclk`` by one stage. The internal scan enable, which drives the slices' ``scan_en`` and the select of every group clock mux, rises with the port while every phase is low. One ``tclk`` cycle after the synchronized ``scan_en`` is seen high, the controller starts a frame of four ``tclk`` cycles in which phase *k* pulses in cycle *k* of the frame. Frames repeat while the synchronized ``scan_en`` is high. When it falls, the current frame completes, the phases stay low, and the internal scan enable falls one ``tclk`` cycle after the last phase has fallen. The muxes therefore switch only between two low clocks, and no mode change makes an extra edge. The gate enables are registered on ``tclk``, so phases start and stop only on ``tclk`` edges and never carry a short pulse.
+
+In ``capture`` the internal scan enable is synchronized into ``xclk`` over three falling-edge stages. When its fall has passed the third stage, the controller releases exactly two back-to-back ``xclk`` pulses through a clock gate and then holds ``xclk`` off until the internal scan enable has risen and fallen again.
+
+``shift_clk_out`` is ``shift_clk0`` forwarded to a spine port. The tester changes ``scan_in`` and samples ``scan_out`` against it, and ``scan_en`` has setup and hold requirements against ``tclk``.
+
+Scan
+----
+
+Scan is mux-D full scan with ASAP7 SDFH cells, which have only an inverting output, so chains invert. In each slice the ``xclk`` registers form four shift groups. Each group's clock is a ``clock_mux`` (``shift_clkN`` in shift, else ``xclk``) followed by its clock gates, whose test enable is the internal scan enable. The ``pclk`` registers take ``shift_clk0`` in shift through a ``clock_mux`` of their own and count towards phase 0.
+
+Groups are interleaved across the slice by bit position, so every 50 um bump cell sees all four phases. Data bit *b* (0 to 31) of every ring, injection, turn and receive register is in group *b* mod 4. The valid bits are in group 1, the select registers in groups 2 and 3, and the control registers in group 3, so that phase 0, which also carries the ``pclk`` registers, does not also carry the ninth bit position.
+
+A chain stays within one functional clock domain and one shift phase. All chains of a slice, the ``pclk`` chain included, are balanced within 2%, and no phase carries more than 27% of a slice's flip-flops. The top concatenates chain *i* of the four slices of each column and stitches its own turn banks into ``TURN_SCAN_CHAINS`` chains each. The number of chains and their lengths are derived in the floorplan chapter from the synthesized flip-flop counts.
+
+Flip-flops outside the chains:
+
+=========================================  =======================================================
+Flip-flops                                 Reason
+=========================================  =======================================================
+controller phase enables and frame count   they make the shift clocks
+controller falling-edge stages and pulses  they make the capture pulses
+synchronizer and reset synchronizer        a scan path would bypass the crossing that they protect
+=========================================  =======================================================
+
+Port budgets
+------------
+
+Budgets are shares of the port's clock period, counted from the mean clock arrival at the registers.
+
+=========================  =====  ===============================  ============================
+Port                       Clock  Spine                            Slice
+=========================  =====  ===============================  ============================
+``tile_*`` inputs          xclk   input delay 40%                  input delay 55%
+``tile_*`` outputs         xclk   output delay 40%                 output delay 55%
+``exchange_en``            xclk   input delay 40%                  input delay 80%
+``xrst_n``, ``presetn``    own    asynchronous                     input delay 80%
+``ring_in_*``              xclk   input delay 50%
+``ring_out_*``             xclk   output delay 55%
+``apb_*``                  pclk   50% each way                     60% each way
+``scan_in``, ``scan_out``  shift  against ``shift_clk_out``        against the chain's phase
+``scan_en``                tclk   setup and hold against ``tclk``  internal, constant in a mode
+=========================  =====  ===============================  ============================
+
+The tile ports leave the top 15% of the period (136 ps) for the port buffer, the wire and any offset between the slices' clock and the top's. A ring hop leaves 5% for the channel and the skew between slices. ``exchange_en`` and the resets are registered beside the slice pin and driven from a top register, so the top has 80% of the period, less its own clock-to-output, for the distribution. Flat timing of the whole spine is the final check of these budgets.
+
+Power
+-----
+
+Slices use M1 and M2 rails, M5 and M6 straps and supply pins on M6. The M5 straps are narrow and sparse, because the ring needs the vertical tracks, and the tile-edge band has no M6 straps or supply pins. The top adds M7 straps over the slices and M8 and M9 for power only, fed from an alternating VDD and VSS bump array at 50 um pitch.
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of the full-exchange workload, which is 2.4% at the workload power itself. The drops of the two levels add, so the budget is shared: 1.8% for the top and 0.6% for the slice at workload power. In shift, the drop with the shift simulation's activity must stay within 3% over both levels together.
+
+Size
+----
+
+The planned sizes are about 24,000 cells a slice and 19,000 at the top, about 213,000 in all, against the requirement of about 204,000. ``TILES_PER_SLICE`` is accepted from 6 to 8 and is set to the value whose placed total comes nearest 204,000 cells. The measured counts and the choice are recorded in the floorplan chapter.

@@ -1,0 +1,29 @@
+package exchange_pkg;
+
+  // column shape
+  localparam int TILES_PER_SLICE = 8;
+  localparam int SLICES = 8;
+  localparam int COLUMN_TILES = SLICES * TILES_PER_SLICE;
+  localparam int RING_GROUPS = SLICES - 1;
+  localparam int RING_BUSES = RING_GROUPS * TILES_PER_SLICE;
+
+  // bus and select widths
+  localparam int DATA_BITS = 32;
+  localparam int BUS_BITS = DATA_BITS + 1;
+  localparam int SELECT_BITS = 6;
+
+  // in-flight latency of the longest path plus one
+  localparam int DRAIN_CYCLES = 12;
+
+  // scan
+  localparam int SHIFT_PHASES = 4;
+  localparam int SLICE_SCAN_CHAINS = 50;
+  localparam int TURN_SCAN_CHAINS = 10;
+  localparam int SPINE_SCAN_CHAINS = 2 * SLICE_SCAN_CHAINS + 2 * TURN_SCAN_CHAINS;
+
+  // apb
+  localparam int APB_ADDR_BITS = 12;
+  localparam int SLICE_ADDR_BITS = 8;
+  localparam int APB_DATA_BITS = 32;
+
+endpackage
