@@ -1,0 +1,11 @@
+rtl/exchange_pkg.sv
+rtl/clock_gate.sv
+rtl/clock_mux.sv
+rtl/synchronizer.sv
+rtl/slice_clocking.sv
+rtl/injection_stage.sv
+rtl/ring_stage.sv
+rtl/select_path.sv
+rtl/receive_crossbar.sv
+rtl/slice_apb.sv
+rtl/exchange_slice.sv
