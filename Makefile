@@ -1,0 +1,120 @@
+# Farbauti-XS implementation flow
+
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+include tools/tools.mk
+
+SLICE := exchange_slice
+SPINE := exchange_spine
+SLICE_SDC ?= constraints/$(SLICE).sdc
+SPINE_SDC ?= constraints/$(SPINE).sdc
+SLICE_OUT := $(FLOW_BUILD)/$(SLICE)
+SPINE_OUT := $(FLOW_BUILD)/$(SPINE)
+
+.PHONY: help
+help:
+	@echo "make slice-synth       synthesize exchange_slice at SS"
+	@echo "make slice-floorplan   outline, notch, pins, taps and power grid of the slice"
+	@echo "make slice-scan        swap the slice's flops for scan flops"
+	@echo "make slice-place       port-buffer strips, placement, repair and legalization"
+	@echo "make slice-groute      global route of the placed slice, congestion and timing"
+	@echo "make slice-timing      functional-mode timing of the routed estimate"
+	@echo "make slice-images      pictures of the slice under runs/"
+	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
+	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
+	@echo "make ci                every step of continuous integration"
+	@echo "make clean-flow        remove $(FLOW_BUILD)"
+	@echo "SLICE_SDC and SPINE_SDC name the flow constraints, SLICE_FILES and SPINE_FILES the"
+	@echo "RTL file lists (defaults in constraints/ and rtl/)."
+
+# Content stamps: a stamp is rewritten only when the sha256 of its file changes,
+# so a stage reruns when the content of an input changes, not its date.
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+filelist = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(1) 2>/dev/null)
+COMMON_FLOW := flow/common/setup.tcl tools/layout_hooks.tcl
+
+# layout_stage BLOCK SDC STAGE SCRIPT INPUT EXTRA_INPUTS
+# INPUT is the database (or netlist) that the stage starts from.
+define layout_stage
+$(FLOW_BUILD)/$(1)/$(3).odb: $(call stamp,$(5) $(2) $(4) $(6) $(COMMON_FLOW) flow/$(1)/setup.tcl)
+	$$(call run_layout,$(4),$(FLOW_BUILD)/$(1)/$(3).log,\
+	  BLOCK_DIR=flow/$(1) FLOW_SDC=$(2) STAGE_IN=$(5) NETLIST=$(5) STAGE_OUT=$(FLOW_BUILD)/$(1)/$(3))
+endef
+
+# slice
+SLICE_FILES ?= rtl/$(SLICE).f
+SLICE_RTL := $(SLICE_FILES) $(call filelist,$(SLICE_FILES))
+$(SLICE_OUT)/synth/netlist.v: $(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk)
+	$(call run_synth,$(SLICE),$(SLICE_FILES),$(SLICE_SDC),$(SLICE_OUT)/synth,)
+
+SLICE_FLOORPLAN := $(addprefix flow/$(SLICE)/,floorplan.tcl outline.tcl ports.tcl pins.tcl pdn.tcl)
+$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),2_floorplan,flow/$(SLICE)/floorplan.tcl,$(SLICE_OUT)/synth/netlist.v,$(SLICE_FLOORPLAN)))
+$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),3_scan,flow/common/scan_swap.tcl,$(SLICE_OUT)/2_floorplan.odb,))
+$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),4_place,flow/$(SLICE)/place.tcl,$(SLICE_OUT)/3_scan.odb,flow/$(SLICE)/ports.tcl flow/$(SLICE)/strips.tcl flow/common/reports.tcl))
+$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),5_groute,flow/common/groute.tcl,$(SLICE_OUT)/4_place.odb,flow/common/reports.tcl))
+
+$(SLICE_OUT)/4_place.faults.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_SDC) flow/common/checks.tcl)
+	$(call run_layout,flow/common/checks.tcl,$(SLICE_OUT)/4_place.checks.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/4_place.odb STAGE_OUT=$(SLICE_OUT)/4_place)
+
+# timing in the functional mode, on the routed estimate
+SLICE_FUNC_SDC ?= constraints/$(SLICE)_func.sdc
+$(SLICE_OUT)/5_groute.func.timing.txt: $(call stamp,$(SLICE_OUT)/5_groute.odb $(SLICE_FUNC_SDC) flow/common/timing.tcl)
+	$(call run_layout,flow/common/timing.tcl,$(SLICE_OUT)/5_groute.func.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_FUNC_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
+	  STAGE_OUT=$(SLICE_OUT)/5_groute.func TIMING_ROUTED=1 TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide)
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images
+slice-synth: $(SLICE_OUT)/synth/netlist.v
+slice-floorplan: $(SLICE_OUT)/2_floorplan.odb
+slice-scan: $(SLICE_OUT)/3_scan.odb
+slice-place: $(SLICE_OUT)/4_place.odb
+slice-groute: $(SLICE_OUT)/5_groute.odb
+slice-timing: $(SLICE_OUT)/5_groute.func.timing.txt
+
+# pictures
+# image DEF PNG WIDTH [LAYERS]
+define image
+	IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) $(if $(4),IMAGE_LAYERS="$(4)") QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/common/image.tcl > $(FLOW_BUILD)/$(notdir $(2)).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(notdir $(2)).log; exit 1)
+endef
+runs/slice_floorplan.png: $(call stamp,$(SLICE_OUT)/2_floorplan.odb flow/common/image.tcl)
+	$(call image,$(SLICE_OUT)/2_floorplan.def,$@,640)
+runs/slice_placement.png: $(call stamp,$(SLICE_OUT)/4_place.odb flow/common/image.tcl)
+	$(call image,$(SLICE_OUT)/4_place.def,$@,640)
+runs/slice_congestion.png: $(call stamp,$(SLICE_OUT)/5_groute.odb flow/common/congestion_map.py)
+	python3 flow/common/congestion_map.py $(SLICE_OUT)/5_groute.congestion.rpt $(SLICE_OUT)/5_groute.def $@
+slice-images: runs/slice_floorplan.png runs/slice_placement.png runs/slice_congestion.png
+
+# spine
+SPINE_FILES ?= rtl/$(SPINE).f
+SPINE_RTL := $(SPINE_FILES) $(call filelist,$(SPINE_FILES))
+$(SPINE_OUT)/synth/netlist.v: $(call stamp,$(SPINE_RTL) $(SPINE_SDC) tools/synth.tcl tools/tools.mk)
+	$(call run_synth,$(SPINE),$(SPINE_FILES),$(SPINE_SDC),$(SPINE_OUT)/synth,$(SLICE))
+.PHONY: spine-synth
+spine-synth: $(SPINE_OUT)/synth/netlist.v
+
+# continuous integration
+$(SLICE_OUT)/equiv/verdict.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_OUT)/synth/reference.v tools/tools.mk)
+	$(call run_equiv,$(SLICE),$(SLICE_OUT)/synth,$(SLICE_OUT)/4_place.v,$(SLICE_OUT)/equiv,xclk pclk shift_clk0 shift_clk1 shift_clk2 shift_clk3)
+
+.PHONY: ci-flow
+ci-flow: THREADS := 8
+ci-flow: $(SLICE_OUT)/4_place.faults.txt $(SLICE_OUT)/equiv/verdict.txt
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# checks and continuous integration
+include mk/checks.mk
