@@ -1,0 +1,81 @@
+# floorplan and scan checks, and the steps of continuous integration
+# include after the flow's variables (SLICE, SPINE, SLICE_OUT, SPINE_OUT, BUILD)
+
+PYTHON ?= python3
+CHECK_OUT = $(BUILD)/checks
+
+# layouts under check
+SLICE_START_DB ?= $(SLICE_OUT)/2_floorplan.odb
+SLICE_PLACED_DB ?= $(SLICE_OUT)/4_place.odb
+# the spine is checked on its floorplan to keep continuous integration short, and
+# its placement (4_place.odb) serves as well
+SPINE_LAYOUT_DB ?= $(SPINE_OUT)/2_floorplan.odb
+SPINE_NETLIST ?= $(SPINE_OUT)/synth/netlist.v
+layout_def = $(patsubst %.odb,%.def,$(1))
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-spine check-floorplan-selftest
+
+check-floorplan: check-floorplan-slice check-floorplan-spine
+
+check-floorplan-slice: $(SLICE_PLACED_DB) $(SLICE_START_DB)
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) scripts/check_floorplan slice --def $(call layout_def,$(SLICE_PLACED_DB)) \
+	  --start-def $(call layout_def,$(SLICE_START_DB)) --flow flow/$(SLICE) --flow flow/common --pending signoff/pending \
+	  > $(CHECK_OUT)/slice_floorplan.txt; \
+	  status=$$?; cat $(CHECK_OUT)/slice_floorplan.txt; exit $$status
+
+check-floorplan-spine: $(SPINE_LAYOUT_DB) $(SLICE_PLACED_DB)
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) scripts/check_floorplan spine --def $(call layout_def,$(SPINE_LAYOUT_DB)) \
+	  --slice-def $(call layout_def,$(SLICE_PLACED_DB)) --flow flow/$(SPINE) --flow flow/common --pending signoff/pending \
+	  > $(CHECK_OUT)/spine_floorplan.txt; \
+	  status=$$?; cat $(CHECK_OUT)/spine_floorplan.txt; exit $$status
+
+# the check runs on a generated slice and spine that meet every target, and on
+# copies that each break one, and every copy must fail on its own item
+check-floorplan-selftest:
+	rm -rf $(CHECK_OUT)/cases
+	$(PYTHON) tests/cases/floorplan/make_cases.py $(CHECK_OUT)/cases
+	$(PYTHON) tests/cases/floorplan/run_cases.py scripts/check_floorplan $(CHECK_OUT)/cases
+
+# sign-off steps of continuous integration
+CI_OUT = $(BUILD)/ci
+CI_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci-bench-slice ci-bench-spine ci-early-slice ci-early-spine
+
+ci-bench-slice:
+	signoff run signoff/$(SLICE).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/slice_bench
+
+ci-bench-spine:
+	signoff run signoff/$(SPINE).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/spine_bench
+
+ci-early-slice: $(SLICE_PLACED_DB)
+	signoff run signoff/$(SLICE).toml --early $(call layout_def,$(SLICE_PLACED_DB)) --out $(CI_OUT)/slice_early
+
+ci-early-spine: $(SPINE_NETLIST)
+	signoff run signoff/$(SPINE).toml --early $(SPINE_NETLIST) --out $(CI_OUT)/spine_early
+
+# continuous integration
+# every step runs after a failed one too, so one run shows all that is broken
+CI_BENCH ?= ci-bench-slice ci-bench-spine
+CI_PLACE ?= $(SLICE_OUT)/4_place.faults.txt
+CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
+CI_EARLY ?= ci-early-slice ci-early-spine
+CI_CHECKS ?= check-floorplan-slice check-floorplan-spine check-floorplan-selftest
+CI_STEPS ?= $(CI_BENCH) $(CI_PLACE) $(CI_EQUIVALENCE) $(CI_EARLY) $(CI_CHECKS)
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

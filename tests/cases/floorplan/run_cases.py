@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import os
+import subprocess
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: run_cases.py CHECK CASES_DIR")
+    check, cases = sys.argv[1], sys.argv[2]
+    with open(os.path.join(cases, "cases.tsv")) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows:
+        raise SystemExit(f"no cases in {cases}")
+
+    wrong = 0
+    for level, name, item in rows:
+        folder = os.path.join(cases, level, name)
+        command = [sys.executable, check, level, "--def", os.path.join(folder, "design.def"),
+                   "--flow", os.path.join(folder, "flow")]
+        if level == "spine":
+            command += ["--slice-def", os.path.join(cases, "slice", "good", "design.def")]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+        lines = result.stdout.splitlines()
+        failed = [line for line in lines if line.startswith("FAIL ")]
+
+        # a good case passes every item; a bad one fails, and fails on its own item
+        if item == "-":
+            ok = result.returncode == 0 and not failed and any(line.startswith("PASS ") for line in lines)
+            shown = f"{sum(line.startswith('PASS ') for line in lines)} items pass"
+        else:
+            wanted = [line for line in failed if line.startswith(f"FAIL {level} {item}:")]
+            ok = result.returncode != 0 and bool(wanted)
+            shown = wanted[0] if wanted else f"exit {result.returncode}, no FAIL on {item}"
+        if result.stderr.strip() or result.returncode not in (0, 1, 2):
+            ok = False
+            shown += f"; the check crashed: {result.stderr.strip().splitlines()[-1] if result.stderr.strip() else result.returncode}"
+        print(f"{'PASS' if ok else 'FAIL'} case {level}/{name}: {shown}")
+        if not ok:
+            wrong += 1
+            for line in lines:
+                print(f"    {line}")
+
+    # pending rows: a listed failure stays open, a listed pass fails
+    total = len(rows)
+    bad = next((row for row in rows if row[0] == "slice" and row[2] not in ("-", "inputs")), None)
+    good = os.path.join(cases, "slice", "good")
+    for name, folder, item, wanted_exit, wanted_line in (
+            ("listed failure", os.path.join(cases, "slice", bad[1]), bad[2], 0, "OPEN slice "),
+            ("listed pass", good, "pin sides", 1, "FAIL slice pending: ")):
+        pending = os.path.join(cases, f"pending_{item.replace(' ', '_')}.txt")
+        with open(pending, "w") as handle:
+            handle.write(f"check_floorplan.slice.{item.replace(' ', '_')}  case of the selftest\n")
+        result = subprocess.run([sys.executable, check, "slice", "--def", os.path.join(folder, "design.def"),
+                                 "--flow", os.path.join(folder, "flow"), "--pending", pending],
+                                capture_output=True, text=True, timeout=300)
+        lines = result.stdout.splitlines()
+        ok = result.returncode == wanted_exit and any(line.startswith(wanted_line) for line in lines)
+        print(f"{'PASS' if ok else 'FAIL'} case pending/{name}: exit {result.returncode}")
+        total += 1
+        if not ok:
+            wrong += 1
+            for line in lines:
+                print(f"    {line}")
+
+    print(f"selftest: {total - wrong} of {total} cases behaved as expected")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
