@@ -20,6 +20,7 @@ help:
 	@echo "make slice-groute      global route of the placed slice, congestion and timing"
 	@echo "make slice-timing      functional-mode timing of the routed estimate"
 	@echo "make slice-images      pictures of the slice under runs/"
+	@echo "make slice-abstract    LEF and SS and FF timing views of the slice for the spine"
 	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
 	@echo "make ci                every step of continuous integration"
@@ -73,7 +74,22 @@ $(SLICE_OUT)/5_groute.func.timing.txt: $(call stamp,$(SLICE_OUT)/5_groute.odb $(
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_FUNC_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
 	  STAGE_OUT=$(SLICE_OUT)/5_groute.func TIMING_ROUTED=1 TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide)
 
-.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images
+# abstract for the spine: LEF and one timing view a corner, from the routed estimate
+# and the constraints without input drivers
+SLICE_VIEWS_SDC ?= constraints/$(SLICE)_views.sdc
+SLICE_ABSTRACT := $(SLICE_OUT)/abstract/$(SLICE)
+SLICE_ABSTRACT_INPUTS := $(SLICE_OUT)/5_groute.odb $(SLICE_VIEWS_SDC) flow/common/abstract.tcl flow/common/setup.tcl
+abstract_session = $(call run_layout,flow/common/abstract.tcl,$(SLICE_ABSTRACT)_$(1).log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_VIEWS_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
+	  TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_CORNER=$(1) \
+	  CORNER_LIBS="$(2)" $(3))
+$(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib &: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
+	$(call abstract_session,ss,$(SS_LIBS),ABSTRACT_LEF=1)
+$(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
+	$(call abstract_session,ff,$(FF_LIBS),)
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images slice-abstract
+slice-abstract: $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib $(SLICE_ABSTRACT)_ff.lib
 slice-synth: $(SLICE_OUT)/synth/netlist.v
 slice-floorplan: $(SLICE_OUT)/2_floorplan.odb
 slice-scan: $(SLICE_OUT)/3_scan.odb
@@ -118,3 +134,6 @@ clean-flow:
 
 # checks and continuous integration
 include mk/checks.mk
+
+# spine layout
+-include flow/exchange_spine/spine.mk

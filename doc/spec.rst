@@ -170,13 +170,13 @@ After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles 
 Scan
 ----
 
-Scan is mux-D full scan with ASAP7 SDFH cells, which have only an inverting output, so chains invert. In each slice the ``xclk`` registers form four shift groups. Each group's clock is a ``clock_mux`` (``shift_clkN`` in shift, else ``xclk``) followed by its clock gates, whose test enable is the internal scan enable. The ``pclk`` registers take ``shift_clk0`` in shift through a ``clock_mux`` of their own and count towards phase 0. At the top, the ``exchange_en`` register and the ``xrst_n`` distribution register take ``shift_clk3`` in shift, and the ``presetn`` distribution register and ``apb_fanout`` take ``shift_clk0``, each through a ``clock_mux`` of their own.
+Scan is mux-D full scan with ASAP7 SDFH cells, which have only an inverting output, so chains invert. In each slice the ``xclk`` registers form four shift groups. Each group's clock is a ``clock_mux`` (``shift_clkN`` in shift, else ``xclk``) followed by its clock gates, whose test enable is the internal scan enable. The ``pclk`` registers take ``shift_clk0`` in shift through a ``clock_mux`` of their own and count towards phase 0. At the top, the ``exchange_en`` register, the reset distribution registers and ``apb_fanout`` take ``shift_clk0`` in shift, each clock domain through a ``clock_mux`` of its own.
 
-Groups are interleaved across the slice by bit position, so every 50 um bump cell sees all four phases. Data bit *b* (0 to 31) of every ring, injection, turn and receive register is in group *b* mod 4. The valid bits are in group 1, the select registers in groups 2 and 3, and the control registers in group 3, so that phase 0, which also carries the ``pclk`` registers, does not also carry the ninth bit position.
+Groups are interleaved across the slice by bit position, so every 50 um bump cell sees all four phases. Data bit *b* (0 to 31) of every ring, injection, turn and receive register is in group *b* mod 4. The valid bits are in group 1, the select registers in groups 2 and 3, and the ``xclk`` control registers and synchronizers in group 0, so that phase 0, which also carries the ``pclk`` registers, does not also carry the ninth bit position. Phase shares count every flip-flop of the slice, synchronizer stages included, because each one takes its phase's edge in shift.
 
 A chain stays within one functional clock domain and one shift phase. All chains of a slice, the ``pclk`` chain included, are balanced within 2%, and no phase carries more than 27% of a slice's flip-flops. The top concatenates chain *i* of the four slices of each column and stitches its own turn banks into ``TURN_SCAN_CHAINS`` chains each. The number of chains and their lengths are derived in the floorplan chapter from the synthesized flip-flop counts.
 
-The first synthesis gives each slice 2,617 scan flip-flops, of which 27 are ``pclk`` registers, and phase shares of 603, 648, 672 and 694 flip-flops (23.0, 24.8, 25.7 and 26.5%). A ``pclk`` chain of 27 flip-flops would hold every other chain to exactly 27 for a 2% balance, which the counts do not divide into. The chain plan is therefore still open, and the ports keep ``SLICE_SCAN_CHAINS`` = 50 until the chains are stitched.
+The first synthesis gives each slice 2,681 flip-flops, of which 2,617 are scanned and 27 of those are ``pclk`` registers. With the control registers and the ``xclk`` synchronizers first in group 3, the placed slice carried 27.1% of its flip-flops on phase 3 (run flow_slice_place), so they were moved to group 0, which gives about 689, 648, 672 and 672 flip-flops (25.7, 24.2, 25.1 and 25.1%). A ``pclk`` chain of 27 flip-flops would hold every other chain to exactly 27 for a 2% balance, which the counts do not divide into. The chain plan is therefore still open, and the ports keep ``SLICE_SCAN_CHAINS`` = 50 until the chains are stitched.
 
 Flip-flops outside the chains:
 

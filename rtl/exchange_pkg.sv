@@ -18,7 +18,7 @@ package exchange_pkg;
   // scan
   localparam int SHIFT_PHASES = 4;
   localparam int VALID_GROUP = 1;
-  localparam int CONTROL_GROUP = 3;
+  localparam int CONTROL_GROUP = 0;
   localparam int SLICE_SCAN_CHAINS = 50;
   localparam int TURN_SCAN_CHAINS = 10;
   localparam int SPINE_SCAN_CHAINS = 2 * SLICE_SCAN_CHAINS + 2 * TURN_SCAN_CHAINS;
