@@ -56,6 +56,7 @@ SLICE_FILES ?= rtl/$(SLICE).f
 SLICE_RTL := $(SLICE_FILES) $(call filelist,$(SLICE_FILES))
 $(SLICE_OUT)/synth/netlist.v: $(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk)
 	$(call run_synth,$(SLICE),$(SLICE_FILES),$(SLICE_SDC),$(SLICE_OUT)/synth,)
+$(SLICE_OUT)/synth/reference.v: $(SLICE_OUT)/synth/netlist.v ;
 
 SLICE_FLOORPLAN := $(addprefix flow/$(SLICE)/,floorplan.tcl outline.tcl ports.tcl pins.tcl pdn.tcl)
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),2_floorplan,flow/$(SLICE)/floorplan.tcl,$(SLICE_OUT)/synth/netlist.v,$(SLICE_FLOORPLAN)))
@@ -107,7 +108,7 @@ endef
 runs/slice_floorplan.png: $(call stamp,$(SLICE_OUT)/2_floorplan.odb flow/common/image.tcl)
 	$(call image,$(SLICE_OUT)/2_floorplan.def,$@,640)
 runs/slice_placement.png: $(call stamp,$(SLICE_OUT)/4_place.odb flow/common/image.tcl)
-	$(call image,$(SLICE_OUT)/4_place.def,$@,640)
+	$(call image,$(SLICE_OUT)/4_place.def,$@,560)
 runs/slice_congestion.png: $(call stamp,$(SLICE_OUT)/5_groute.odb flow/common/congestion_map.py)
 	python3 flow/common/congestion_map.py $(SLICE_OUT)/5_groute.congestion.rpt $(SLICE_OUT)/5_groute.def $@
 slice-images: runs/slice_floorplan.png runs/slice_placement.png runs/slice_congestion.png

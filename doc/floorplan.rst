@@ -119,6 +119,20 @@ Placement is timing- and routing-driven at a target density of 0.62, followed by
 electrical repair, legalization and setup repair. At global routing the setup
 paths are repaired again on the routed estimate.
 
+The tile-side area under the notch holds no bit column, and every net between it
+and the columns above the notch must turn up round the notch's inner corner. While
+the cells are spread, that area is therefore held to 30% density and a band 12 um
+wide east of the notch, over the whole height of the core, to 20%. The crossbar
+stays in its columns, the injection and receive registers follow their
+multiplexers, and the band keeps routing room where the tile traffic enters the
+columns. Both limits are removed before legalization. In the run recorded in
+``runs/slice_place_density.rst`` they took the worst setup slack at global routing
+from -50.4 to +63.6 ps and the overflowed gcell edges from 112 to 61.
+
+The ring registers stay at the bottom of their columns, next to their ``ring_in``
+buffers. Anywhere higher, the wire from the buffer and the wire back down to the
+multiplexers each take a vertical track, and the columns have none to spare.
+
 Size
 ----
 

@@ -3,3 +3,6 @@ flow_slice_synth,synthesis,-0.198,,,,,2557.3
 flow_slice_floorplan,floorplan,,,,,,5145.1
 flow_slice_place,placement,0.048,0.000,,,,3214.5
 flow_slice_groute,global route,-0.040,-0.140,,112 gcell edges (165 tracks),,3241.4
+slice_slot_fences,global route,0.032,0.000,,1698 gcell edges (4289 tracks),,3253.0
+slice_place_density,placement,0.069,0.000,,,,3265.6
+slice_groute_density,global route,0.064,0.000,,61 gcell edges (61 tracks),,3279.4

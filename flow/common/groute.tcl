@@ -8,11 +8,12 @@ global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
 
-# Long routes that placement did not foresee are repaired on the routed estimate,
-# and their new cells legalized and routed again.
+# Long routes that placement did not foresee are repaired on the routed estimate.
+# The incremental session must be open before the repair, or the new and moved
+# cells keep their old routes.
+global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -5,7 +5,11 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(SS_LIBS) {
+set corner_libs $::env(SS_LIBS)
+if {[info exists ::env(CORNER_LIBS)]} {
+  set corner_libs $::env(CORNER_LIBS)
+}
+foreach lib $corner_libs {
   read_liberty $lib
 }
 

@@ -1,0 +1,15 @@
+set block_dir $::env(BLOCK_DIR)
+source $block_dir/../common/setup.tcl
+source $block_dir/setup.tcl
+load_stage
+
+read_guides $::env(TIMING_GUIDES)
+estimate_parasitics -global_routing
+
+# one corner a session, or every view takes the slow clock to output
+set corner $::env(ABSTRACT_CORNER)
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $::env(ABSTRACT_OUT)_$corner.lib
+
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT).lef
+}
