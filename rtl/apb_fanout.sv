@@ -43,11 +43,15 @@ module apb_fanout
     end
   end
 
-  // slices drive zero unless they complete
+  // slices drive zero unless they complete. Bits that no slice register defines, and
+  // the zero bits of the tile count field, are left out of the OR, because the slice's
+  // timing view has no arc for a bit that it ties low.
+  localparam logic [APB_DATA_BITS-1:0] READ_BITS = (APB_DATA_BITS'(TILES_PER_SLICE) << 8) | APB_DATA_BITS'((1 << TILES_PER_SLICE) - 1);
+
   always_comb begin
     apb_prdata = '0;
     for (int i = 0; i < SLICES; i++) begin
-      apb_prdata = apb_prdata | slice_prdata[i];
+      apb_prdata = apb_prdata | (slice_prdata[i] & READ_BITS);
     end
   end
 

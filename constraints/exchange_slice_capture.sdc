@@ -1,0 +1,2 @@
+set constraint_mode capture
+source [file join [file dirname [info script]] exchange_slice.sdc]
