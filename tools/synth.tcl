@@ -33,7 +33,8 @@ foreach module $::env(SYNTH_BLACKBOX) {
 }
 read_rtl -top $top {*}$blackboxes $sources
 
-read_sdc $::env(SYNTH_SDC)
+# the constraints source the sign-off helper for port budgets
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # instantiated clock gates stay, also those whose enable is constant in one mode
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
