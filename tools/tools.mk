@@ -23,10 +23,11 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
 CELL_VTS ?= RVT LVT SLVT
 SS_LIBS := $(foreach vt,$(CELL_VTS),$(call corner_libs,$(vt),SS))
 FF_LIBS := $(foreach vt,$(CELL_VTS),$(call corner_libs,$(vt),FF))
+TT_LIBS := $(foreach vt,$(CELL_VTS),$(call corner_libs,$(vt),TT))
 CELL_LEFS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 CELL_GDS := $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 export PLATFORM_DIR TECH_LEF
-export SS_LIBS FF_LIBS CELL_LEFS
+export SS_LIBS FF_LIBS TT_LIBS CELL_LEFS
 
 # synthesis
 # Flops are held to the cells that have a scan twin (DFFHQN to SDFH, DFFLQN to
