@@ -20,7 +20,7 @@ help:
 	@echo "make slice-groute      global route of the placed slice, congestion and timing"
 	@echo "make slice-timing      functional-mode timing of the routed estimate"
 	@echo "make slice-images      pictures of the slice under runs/"
-	@echo "make slice-abstract    LEF and SS and FF timing views of the slice for the spine"
+	@echo "make slice-abstract    LEF and SS, TT and FF timing views of the slice for the spine"
 	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
 	@echo "make ci                every step of continuous integration"
@@ -88,9 +88,11 @@ $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib &: $(call stamp,$(SLICE_ABSTRACT_
 	$(call abstract_session,ss,$(SS_LIBS),ABSTRACT_LEF=1)
 $(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 	$(call abstract_session,ff,$(FF_LIBS),)
+$(SLICE_ABSTRACT)_tt.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
+	$(call abstract_session,tt,$(TT_LIBS),)
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images slice-abstract
-slice-abstract: $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib $(SLICE_ABSTRACT)_ff.lib
+slice-abstract: $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib $(SLICE_ABSTRACT)_ff.lib $(SLICE_ABSTRACT)_tt.lib
 slice-synth: $(SLICE_OUT)/synth/netlist.v
 slice-floorplan: $(SLICE_OUT)/2_floorplan.odb
 slice-scan: $(SLICE_OUT)/3_scan.odb
