@@ -1,0 +1,559 @@
+package exchange_model_pkg;
+
+  import exchange_pkg::*;
+
+  // A flag is low, high, or either where the specification leaves the outcome open.
+  typedef bit [1:0] flag_t;
+
+  localparam flag_t LOW = 2'd0;
+  localparam flag_t HIGH = 2'd1;
+  localparam flag_t EITHER = 2'd2;
+
+  localparam int TURNS = 2;
+  localparam int REGISTER_SLICE_ID = 0;
+  localparam int REGISTER_LANE_EN = 1;
+  localparam int REGISTER_VALID_ERR = 2;
+
+  typedef struct packed {
+    flag_t valid;
+    bit known;
+    bit [DATA_BITS-1:0] data;
+  } bus_t;
+
+  function automatic flag_t flag_of(bit value);
+    return value ? HIGH : LOW;
+  endfunction
+
+  function automatic flag_t flag_not(flag_t a);
+    if (a == EITHER)
+      return EITHER;
+    return a == HIGH ? LOW : HIGH;
+  endfunction
+
+  function automatic flag_t flag_and(flag_t a, flag_t b);
+    if (a == LOW || b == LOW)
+      return LOW;
+    if (a == HIGH && b == HIGH)
+      return HIGH;
+    return EITHER;
+  endfunction
+
+  function automatic flag_t flag_or(flag_t a, flag_t b);
+    if (a == HIGH || b == HIGH)
+      return HIGH;
+    if (a == LOW && b == LOW)
+      return LOW;
+    return EITHER;
+  endfunction
+
+  function automatic flag_t flag_merge(flag_t a, flag_t b);
+    return a == b ? a : EITHER;
+  endfunction
+
+  function automatic flag_t flag_pick(flag_t select, flag_t when_high, flag_t when_low);
+    if (select == HIGH)
+      return when_high;
+    if (select == LOW)
+      return when_low;
+    return flag_merge(when_high, when_low);
+  endfunction
+
+  function automatic bit flag_matches(flag_t expected, logic observed);
+    if (expected == EITHER)
+      return 1'b1;
+    return observed === (expected == HIGH);
+  endfunction
+
+  // bus register
+  function automatic bus_t bus_load(flag_t run, flag_t open, bus_t next, bus_t held);
+    bus_t result;
+    result.valid = flag_and(run, flag_pick(open, next.valid, held.valid));
+    if (open == HIGH) begin
+      result.known = next.known;
+      result.data = next.data;
+    end else if (open == LOW) begin
+      result.known = held.known;
+      result.data = held.data;
+    end else begin
+      result.known = next.known && held.known && next.data == held.data;
+      result.data = next.data;
+    end
+    return result;
+  endfunction
+
+  class exchange_model;
+
+    // xclk domain
+    flag_t x_reset_port;
+    flag_t x_reset_sync [2];
+    flag_t x_reset_top;
+    flag_t x_reset_pin;
+    flag_t phase_top;
+    flag_t phase_pin;
+    int drain;
+    flag_t lane_seen [3][COLUMN_TILES];
+    bus_t injection [SLICES][TILES_PER_SLICE];
+    bus_t ring [SLICES][RING_GROUPS][TILES_PER_SLICE];
+    bus_t turn [TURNS][RING_GROUPS][TILES_PER_SLICE];
+    bus_t receive [SLICES][TILES_PER_SLICE];
+    bit [SELECT_BITS-1:0] select [SLICES][TILES_PER_SLICE];
+    bit select_known [SLICES][TILES_PER_SLICE];
+    bit receive_loaded [COLUMN_TILES];
+    flag_t sticky [COLUMN_TILES];
+    flag_t request_sync [2][COLUMN_TILES];
+    flag_t acknowledge [COLUMN_TILES];
+
+    // pclk domain
+    flag_t p_reset_port;
+    flag_t p_reset_sync [2];
+    flag_t p_reset_top;
+    flag_t p_reset_pin;
+    flag_t lane_enable [COLUMN_TILES];
+    flag_t clear_request [COLUMN_TILES];
+    flag_t acknowledge_sync [2][COLUMN_TILES];
+    flag_t sticky_seen [3][COLUMN_TILES];
+    flag_t busy_before [COLUMN_TILES];
+    bit disturbed [COLUMN_TILES];
+    flag_t ready [SLICES + 1];
+    bit [APB_DATA_BITS-1:0] read_data [SLICES];
+    bit [APB_DATA_BITS-1:0] read_known [SLICES];
+    flag_t slave_error;
+
+    // next state
+    bus_t next_injection [SLICES][TILES_PER_SLICE];
+    bus_t next_ring [SLICES][RING_GROUPS][TILES_PER_SLICE];
+    bus_t next_turn [TURNS][RING_GROUPS][TILES_PER_SLICE];
+    bus_t next_receive [SLICES][TILES_PER_SLICE];
+
+    function new();
+      forget();
+    endfunction
+
+    // unknown state
+    function void forget();
+      bus_t unknown_bus;
+      unknown_bus.valid = EITHER;
+      unknown_bus.known = 1'b0;
+      unknown_bus.data = '0;
+      x_reset_port = EITHER;
+      x_reset_sync[0] = EITHER;
+      x_reset_sync[1] = EITHER;
+      x_reset_top = EITHER;
+      x_reset_pin = EITHER;
+      phase_top = EITHER;
+      phase_pin = EITHER;
+      drain = -1;
+      p_reset_port = EITHER;
+      p_reset_sync[0] = EITHER;
+      p_reset_sync[1] = EITHER;
+      p_reset_top = EITHER;
+      p_reset_pin = EITHER;
+      slave_error = EITHER;
+      for (int k = 0; k < COLUMN_TILES; k++) begin
+        for (int stage = 0; stage < 3; stage++) begin
+          lane_seen[stage][k] = EITHER;
+          sticky_seen[stage][k] = EITHER;
+        end
+        for (int stage = 0; stage < 2; stage++) begin
+          request_sync[stage][k] = EITHER;
+          acknowledge_sync[stage][k] = EITHER;
+        end
+        receive_loaded[k] = 1'b1;
+        sticky[k] = EITHER;
+        acknowledge[k] = EITHER;
+        lane_enable[k] = EITHER;
+        clear_request[k] = EITHER;
+        busy_before[k] = EITHER;
+        disturbed[k] = 1'b0;
+      end
+      for (int j = 0; j < SLICES; j++) begin
+        ready[j] = EITHER;
+        read_data[j] = '0;
+        read_known[j] = '0;
+        for (int t = 0; t < TILES_PER_SLICE; t++) begin
+          injection[j][t] = unknown_bus;
+          receive[j][t] = unknown_bus;
+          select[j][t] = '0;
+          select_known[j][t] = 1'b0;
+          for (int g = 0; g < RING_GROUPS; g++)
+            ring[j][g][t] = unknown_bus;
+        end
+      end
+      ready[SLICES] = EITHER;
+      for (int b = 0; b < TURNS; b++)
+        for (int g = 0; g < RING_GROUPS; g++)
+          for (int t = 0; t < TILES_PER_SLICE; t++)
+            turn[b][g][t] = unknown_bus;
+    endfunction
+
+    function flag_t drain_running();
+      if (drain < 0)
+        return EITHER;
+      return drain > 0 ? HIGH : LOW;
+    endfunction
+
+    // output group g of slice j
+    function bus_t outgoing(int j, int g, int t);
+      if (g == 0)
+        return injection[j][t];
+      return ring[j][g - 1][t];
+    endfunction
+
+    // input group g of slice j
+    function bus_t incoming(int j, int g, int t);
+      if (j == SLICES / 2)
+        return turn[0][g][t];
+      if (j == 0)
+        return turn[1][g][t];
+      return outgoing(j - 1, g, t);
+    endfunction
+
+    // selected bus
+    function bus_t selected(int j, int t);
+      bus_t word;
+      word.valid = LOW;
+      word.known = 1'b0;
+      word.data = '0;
+      if (!select_known[j][t]) begin
+        for (int s = 0; s < SLICES * TILES_PER_SLICE; s++)
+          if (selected_by(j, s).valid != LOW)
+            word.valid = EITHER;
+        return word;
+      end
+      return selected_by(j, select[j][t]);
+    endfunction
+
+    function bus_t selected_by(int j, int s);
+      bus_t word;
+      int hops;
+      int source;
+      word.valid = LOW;
+      word.known = 1'b0;
+      word.data = '0;
+      hops = s / TILES_PER_SLICE;
+      source = s % TILES_PER_SLICE;
+      if (hops >= SLICES)
+        return word;
+      if (hops == 0)
+        return injection[j][source];
+      return ring[j][hops - 1][source];
+    endfunction
+
+    // xclk edge
+    function void xclk_edge(bit reset_n, bit exchange_en, bit [COLUMN_TILES-1:0] tx_valid,
+                            bit [COLUMN_TILES*DATA_BITS-1:0] tx_data,
+                            bit [COLUMN_TILES*SELECT_BITS-1:0] rx_sel);
+      flag_t run;
+      flag_t open;
+      flag_t enable [COLUMN_TILES];
+      flag_t next_sticky [COLUMN_TILES];
+      flag_t next_acknowledge [COLUMN_TILES];
+      flag_t load;
+      flag_t set;
+      flag_t clear;
+      flag_t kept;
+      bus_t word;
+      bus_t sent;
+      int k;
+
+      // The reset synchronizer asserts at once and releases through its stages.
+      // A reset that is low from power-up has no falling edge, so it may act an edge later.
+      if (!reset_n) begin
+        x_reset_sync[0] = x_reset_port == HIGH ? LOW : flag_merge(x_reset_sync[0], LOW);
+        x_reset_sync[1] = x_reset_port == HIGH ? LOW : flag_merge(x_reset_sync[1], LOW);
+      end
+      x_reset_port = flag_of(reset_n);
+      run = x_reset_pin;
+      open = flag_or(flag_or(phase_pin, drain_running()), flag_not(run));
+
+      // lane enable window
+      for (k = 0; k < COLUMN_TILES; k++)
+        enable[k] = flag_merge(lane_seen[1][k], lane_seen[2][k]);
+
+      // injection and valid errors
+      for (int j = 0; j < SLICES; j++) begin
+        for (int t = 0; t < TILES_PER_SLICE; t++) begin
+          k = j * TILES_PER_SLICE + t;
+          sent.valid = flag_and(flag_and(phase_pin, flag_of(tx_valid[k])), enable[k]);
+          sent.data = tx_data[k * DATA_BITS +: DATA_BITS];
+          sent.known = 1'b1;
+          load = flag_and(open, enable[k]);
+          next_injection[j][t].valid = flag_and(run, flag_pick(open, sent.valid, injection[j][t].valid));
+          if (load == LOW) begin
+            next_injection[j][t].data = injection[j][t].data;
+            next_injection[j][t].known = injection[j][t].known;
+          end else begin
+            // In the lane enable window a word is valid only if it was loaded.
+            next_injection[j][t].data = sent.data;
+            next_injection[j][t].known = load == HIGH || open == HIGH ||
+                                         (injection[j][t].known && injection[j][t].data == sent.data);
+          end
+
+          set = flag_and(flag_and(run, phase_pin), flag_and(flag_of(tx_valid[k]), flag_not(enable[k])));
+          clear = flag_and(request_sync[1][k], flag_not(acknowledge[k]));
+          if (disturbed[k])
+            kept = flag_merge(sticky[k], LOW);
+          else
+            kept = flag_and(sticky[k], flag_not(clear));
+          next_sticky[k] = flag_and(run, flag_or(set, kept));
+          next_acknowledge[k] = flag_and(run, request_sync[1][k]);
+        end
+      end
+
+      // ring and turn banks
+      for (int j = 0; j < SLICES; j++)
+        for (int g = 0; g < RING_GROUPS; g++)
+          for (int t = 0; t < TILES_PER_SLICE; t++)
+            next_ring[j][g][t] = bus_load(run, open, incoming(j, g, t), ring[j][g][t]);
+      for (int g = 0; g < RING_GROUPS; g++) begin
+        for (int t = 0; t < TILES_PER_SLICE; t++) begin
+          next_turn[0][g][t] = bus_load(run, open, outgoing(SLICES / 2 - 1, g, t), turn[0][g][t]);
+          next_turn[1][g][t] = bus_load(run, open, outgoing(SLICES - 1, g, t), turn[1][g][t]);
+        end
+      end
+
+      // receive and select registers
+      for (int j = 0; j < SLICES; j++) begin
+        for (int t = 0; t < TILES_PER_SLICE; t++) begin
+          k = j * TILES_PER_SLICE + t;
+          word = selected(j, t);
+          load = flag_and(open, enable[k]);
+          next_receive[j][t].valid = flag_and(run, flag_pick(open, flag_and(word.valid, enable[k]),
+                                                            receive[j][t].valid));
+          if (load == LOW) begin
+            next_receive[j][t].data = receive[j][t].data;
+            next_receive[j][t].known = receive[j][t].known;
+          end else if (load == HIGH || open == HIGH) begin
+            next_receive[j][t].data = word.data;
+            next_receive[j][t].known = word.known;
+          end else begin
+            next_receive[j][t].data = word.data;
+            next_receive[j][t].known = word.known && receive[j][t].known && word.data == receive[j][t].data;
+          end
+          receive_loaded[k] = load != LOW;
+
+          // the reset value of a select register is not specified
+          if (run != HIGH) begin
+            select_known[j][t] = 1'b0;
+          end else if (open == HIGH) begin
+            select[j][t] = rx_sel[k * SELECT_BITS +: SELECT_BITS];
+            select_known[j][t] = 1'b1;
+          end else if (open == EITHER) begin
+            select_known[j][t] = select_known[j][t] && select[j][t] == rx_sel[k * SELECT_BITS +: SELECT_BITS];
+          end
+        end
+      end
+
+      // exchange phase and drain window
+      if (run == LOW)
+        drain = 0;
+      else if (run == EITHER || phase_pin == EITHER)
+        drain = -1;
+      else if (phase_pin == HIGH)
+        drain = DRAIN_CYCLES;
+      else if (drain > 0)
+        drain = drain - 1;
+      phase_pin = flag_and(run, phase_top);
+      phase_top = flag_and(x_reset_top, flag_of(exchange_en));
+
+      // synchronizer stages
+      for (k = 0; k < COLUMN_TILES; k++) begin
+        lane_seen[2][k] = lane_seen[1][k];
+        lane_seen[1][k] = lane_seen[0][k];
+        lane_seen[0][k] = lane_enable[k];
+        request_sync[1][k] = request_sync[0][k];
+        request_sync[0][k] = clear_request[k];
+        sticky[k] = next_sticky[k];
+        acknowledge[k] = next_acknowledge[k];
+      end
+
+      x_reset_pin = x_reset_top;
+      x_reset_top = x_reset_sync[1];
+      x_reset_sync[1] = x_reset_sync[0];
+      x_reset_sync[0] = flag_of(reset_n);
+
+      injection = next_injection;
+      ring = next_ring;
+      turn = next_turn;
+      receive = next_receive;
+    endfunction
+
+    // edge held off in capture
+    function void held_edge();
+      for (int k = 0; k < COLUMN_TILES; k++)
+        receive_loaded[k] = 1'b0;
+    endfunction
+
+    // register read value
+    function void register_value(int j, int offset, flag_t busy [COLUMN_TILES],
+                                 output bit [APB_DATA_BITS-1:0] value,
+                                 output bit [APB_DATA_BITS-1:0] known);
+      flag_t now_bit;
+      flag_t before_bit;
+      flag_t bit_flag;
+      int k;
+      value = '0;
+      known = '1;
+      case (offset)
+        REGISTER_SLICE_ID: begin
+          value[2:0] = j[2:0];
+          value[11:8] = TILES_PER_SLICE[3:0];
+        end
+        REGISTER_LANE_EN: begin
+          for (int t = 0; t < TILES_PER_SLICE; t++) begin
+            k = j * TILES_PER_SLICE + t;
+            value[t] = lane_enable[k] == HIGH;
+            known[t] = lane_enable[k] != EITHER;
+          end
+        end
+        REGISTER_VALID_ERR: begin
+          // The synchronized sticky bit may show one pclk cycle later.
+          for (int t = 0; t < TILES_PER_SLICE; t++) begin
+            k = j * TILES_PER_SLICE + t;
+            now_bit = flag_and(flag_not(busy[k]), sticky_seen[1][k]);
+            before_bit = flag_and(flag_not(busy_before[k]), sticky_seen[2][k]);
+            bit_flag = disturbed[k] ? EITHER : flag_merge(now_bit, before_bit);
+            value[t] = bit_flag == HIGH;
+            known[t] = bit_flag != EITHER;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // pclk edge
+    function void pclk_edge(bit reset_n, bit psel, bit pwrite,
+                            bit [APB_ADDR_BITS-1:0] paddr, bit [APB_DATA_BITS-1:0] pwdata);
+      flag_t run;
+      flag_t busy [COLUMN_TILES];
+      flag_t start [COLUMN_TILES];
+      flag_t accept;
+      flag_t next_ready [SLICES + 1];
+      bit [APB_DATA_BITS-1:0] value;
+      bit [APB_DATA_BITS-1:0] known;
+      int target;
+      int offset;
+      int k;
+      bit active;
+
+      if (!reset_n) begin
+        p_reset_sync[0] = p_reset_port == HIGH ? LOW : flag_merge(p_reset_sync[0], LOW);
+        p_reset_sync[1] = p_reset_port == HIGH ? LOW : flag_merge(p_reset_sync[1], LOW);
+      end
+      p_reset_port = flag_of(reset_n);
+      run = p_reset_pin;
+      target = int'(paddr[APB_ADDR_BITS-1:SLICE_ADDR_BITS]);
+      offset = int'(paddr[SLICE_ADDR_BITS-1:2]);
+
+      for (k = 0; k < COLUMN_TILES; k++) begin
+        busy[k] = flag_or(clear_request[k], acknowledge_sync[1][k]);
+        start[k] = LOW;
+      end
+
+      // slices
+      for (int j = 0; j < SLICES; j++) begin
+        accept = flag_and(run, flag_and(flag_of(psel && target == j), flag_not(ready[j])));
+        next_ready[j] = accept;
+        register_value(j, offset, busy, value, known);
+        if (accept == HIGH && !pwrite) begin
+          read_data[j] = value;
+          read_known[j] = known;
+        end else if (accept == EITHER && !pwrite) begin
+          read_data[j] = '0;
+          read_known[j] = known & ~value;
+        end else begin
+          read_data[j] = '0;
+          read_known[j] = '1;
+        end
+        for (int t = 0; t < TILES_PER_SLICE; t++) begin
+          k = j * TILES_PER_SLICE + t;
+          if (pwrite && offset == REGISTER_LANE_EN)
+            lane_enable[k] = flag_pick(accept, flag_of(pwdata[t]), lane_enable[k]);
+          if (pwrite && offset == REGISTER_VALID_ERR && pwdata[t])
+            start[k] = flag_and(accept, flag_not(busy[k]));
+          if (run == LOW)
+            lane_enable[k] = HIGH;
+          else if (run == EITHER)
+            lane_enable[k] = flag_merge(lane_enable[k], HIGH);
+        end
+      end
+
+      // unmapped slice numbers
+      accept = flag_and(run, flag_and(flag_of(psel && target >= SLICES), flag_not(ready[SLICES])));
+      next_ready[SLICES] = accept;
+      slave_error = accept;
+      ready = next_ready;
+
+      // clear handshakes
+      for (k = 0; k < COLUMN_TILES; k++) begin
+        active = clear_request[k] != LOW || acknowledge_sync[0][k] != LOW || acknowledge_sync[1][k] != LOW ||
+                 request_sync[0][k] != LOW || request_sync[1][k] != LOW || acknowledge[k] != LOW;
+        if (run != HIGH && active)
+          disturbed[k] = 1'b1;
+        else if (!active)
+          disturbed[k] = 1'b0;
+        clear_request[k] = flag_and(run, flag_pick(clear_request[k], flag_not(acknowledge_sync[1][k]), start[k]));
+        acknowledge_sync[1][k] = acknowledge_sync[0][k];
+        acknowledge_sync[0][k] = acknowledge[k];
+        sticky_seen[2][k] = sticky_seen[1][k];
+        sticky_seen[1][k] = sticky_seen[0][k];
+        sticky_seen[0][k] = sticky[k];
+        busy_before[k] = busy[k];
+      end
+
+      p_reset_pin = p_reset_top;
+      p_reset_top = p_reset_sync[1];
+      p_reset_sync[1] = p_reset_sync[0];
+      p_reset_sync[0] = flag_of(reset_n);
+    endfunction
+
+    // expected outputs
+    function flag_t rx_valid(int k);
+      return receive[k / TILES_PER_SLICE][k % TILES_PER_SLICE].valid;
+    endfunction
+
+    function bit rx_data_known(int k);
+      return receive[k / TILES_PER_SLICE][k % TILES_PER_SLICE].known;
+    endfunction
+
+    function bit [DATA_BITS-1:0] rx_data(int k);
+      return receive[k / TILES_PER_SLICE][k % TILES_PER_SLICE].data;
+    endfunction
+
+    function bit rx_may_change(int k);
+      return receive_loaded[k];
+    endfunction
+
+    function flag_t apb_ready();
+      flag_t result = LOW;
+      for (int j = 0; j <= SLICES; j++)
+        result = flag_or(result, ready[j]);
+      return result;
+    endfunction
+
+    function void apb_read(output bit [APB_DATA_BITS-1:0] value, output bit [APB_DATA_BITS-1:0] known);
+      bit [APB_DATA_BITS-1:0] ones = '0;
+      bit [APB_DATA_BITS-1:0] all_known = '1;
+      for (int j = 0; j < SLICES; j++) begin
+        ones |= read_data[j] & read_known[j];
+        all_known &= read_known[j];
+      end
+      value = ones;
+      known = all_known | ones;
+    endfunction
+
+    function flag_t apb_error();
+      return slave_error;
+    endfunction
+
+    function flag_t sticky_level(int k);
+      return sticky[k];
+    endfunction
+
+    function flag_t phase_open();
+      return flag_or(phase_pin, drain_running());
+    endfunction
+
+  endclass
+
+endpackage

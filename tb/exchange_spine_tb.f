@@ -1,0 +1,2 @@
+model/exchange_model_pkg.sv
+tb/exchange_spine_tb.sv
