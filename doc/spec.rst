@@ -38,7 +38,7 @@ Data path
 
 Ring lanes are numbered by distance, so every slice is identical. Input lane group *g* (0 to 6) of a slice carries the eight buses injected *g* + 1 slices upstream. The ring stage registers all 56 input buses. Output group 0 is the slice's own injection registers, and output group *g* is the registered input group *g* - 1. Input group 6 has reached every slice and is not forwarded. Every ring register drives its output port buffer and the eight receive multiplexers with no logic between, so a word crosses the channel register to register.
 
-The receive multiplexer of each tile takes 64 inputs: the slice's own injection registers (group 0) and the seven registered ring groups. A select *s* = 8 *h* + *t* picks the bus of local tile *t* in the slice *h* hops upstream. For T below 8, a select at or above 8T gives a word with valid low.
+The receive multiplexer of each tile takes 8T inputs: the slice's own injection registers (group 0) and the seven registered ring groups. A select *s* = T *h* + *t* picks the bus of local tile *t* in the slice *h* hops upstream, which for T = 8 is *s* = 8 *h* + *t*. For T below 8, a select at or above 8T gives a word with valid low.
 
 The top closes the ring as two columns of four slices. Slices 0 to 3 pass the ring upward and slices 4 to 7 downward. The top turn bank registers the ring from slice 3 to slice 4, and the bottom turn bank from slice 7 to slice 0, so each turn crossed adds one cycle.
 
