@@ -22,6 +22,7 @@ help:
 	@echo "make slice-images      pictures of the slice under runs/"
 	@echo "make slice-abstract    LEF and SS, TT and FF timing views of the slice for the spine"
 	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
+	@echo "make gating-check      gated clocks stay quiet in the compute phase"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
 	@echo "make ci                every step of continuous integration"
 	@echo "make clean-flow        remove $(FLOW_BUILD)"
@@ -123,6 +124,21 @@ $(SPINE_OUT)/synth/netlist.v: $(call stamp,$(SPINE_RTL) $(SPINE_SDC) tools/synth
 .PHONY: spine-synth
 spine-synth: $(SPINE_OUT)/synth/netlist.v
 
+# clock gating over a compute-phase window, with the kit's cell models
+.PHONY: gating-check
+gating-check:
+	$(call run_sim,rtl/$(SPINE).f,tb/gating_check_tb.sv,gating_check_tb,$(BUILD)/sim/gating_check.log)
+	tail -n 1 $(BUILD)/sim/gating_check.log | grep -qx 'GATING PASS'
+
+# the check must fail on a copy of the RTL whose drain window is one cycle short
+.PHONY: gating-check-selftest
+gating-check-selftest:
+	rm -rf $(BUILD)/sim/short_drain && mkdir -p $(BUILD)/sim/short_drain
+	cp -r rtl tb $(BUILD)/sim/short_drain/
+	patch -s -d $(BUILD)/sim/short_drain -p1 < tests/cases/gating/short_drain.patch
+	cd $(BUILD)/sim/short_drain && ! ($(call run_sim,rtl/$(SPINE).f,tb/gating_check_tb.sv,gating_check_tb,gating_check.log))
+	grep -q 'GATING FAIL' $(BUILD)/sim/short_drain/gating_check.log
+
 # continuous integration
 $(SLICE_OUT)/equiv/verdict.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_OUT)/synth/reference.v tools/tools.mk)
 	$(call run_equiv,$(SLICE),$(SLICE_OUT)/synth,$(SLICE_OUT)/4_place.v,$(SLICE_OUT)/equiv,xclk pclk shift_clk0 shift_clk1 shift_clk2 shift_clk3)
@@ -139,4 +155,4 @@ clean-flow:
 include mk/checks.mk
 
 # spine layout
--include flow/exchange_spine/spine.mk
+include flow/exchange_spine/spine.mk

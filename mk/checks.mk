@@ -40,7 +40,7 @@ check-floorplan-selftest:
 
 # sign-off steps of continuous integration
 CI_OUT = $(BUILD)/ci
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci-bench-slice ci-bench-spine ci-early-slice ci-early-spine
 
@@ -57,25 +57,31 @@ ci-early-spine: $(SPINE_NETLIST)
 	signoff run signoff/$(SPINE).toml --early $(SPINE_NETLIST) --out $(CI_OUT)/spine_early
 
 # continuous integration
+# three lanes run side by side, each step in a lane after the one before it, and
 # every step runs after a failed one too, so one run shows all that is broken
-CI_BENCH ?= ci-bench-slice ci-bench-spine
 CI_PLACE ?= $(SLICE_OUT)/4_place.faults.txt
 CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
-CI_EARLY ?= ci-early-slice ci-early-spine
-CI_CHECKS ?= check-floorplan-slice check-floorplan-spine check-floorplan-selftest
-CI_STEPS ?= $(CI_BENCH) $(CI_PLACE) $(CI_EQUIVALENCE) $(CI_EARLY) $(CI_CHECKS)
+CI_LANE_SLICE ?= ci-bench-slice
+CI_LANE_SPINE ?= ci-bench-spine
+CI_LANE_FLOW ?= $(CI_PLACE) $(CI_EQUIVALENCE) ci-early-slice ci-early-spine check-floorplan-slice \
+  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "ci: $$step failed"; \
-	  fi; \
-	done; \
+	@rm -rf $(CI_OUT)/lanes && mkdir -p $(CI_OUT)/lanes
+	@for lane in "$(CI_LANE_SLICE)" "$(CI_LANE_SPINE)" "$(CI_LANE_FLOW)"; do \
+	  ( for step in $$lane; do \
+	      name=$$(echo $$step | tr '/' '_'); \
+	      if $(MAKE) --no-print-directory $$step > $(CI_OUT)/lanes/$$name.log 2>&1; then \
+	        echo "pass $$step" >> $(CI_OUT)/lanes/results.txt; \
+	      else \
+	        echo "fail $$step" >> $(CI_OUT)/lanes/results.txt; \
+	      fi; \
+	    done ) & \
+	done; wait
+	@for log in $(CI_OUT)/lanes/*.log; do echo "ci: $$log"; tail -n 40 $$log; done
+	@cat $(CI_OUT)/lanes/results.txt
+	@passed=$$(grep -c '^pass ' $(CI_OUT)/lanes/results.txt || true); \
+	failed=$$(grep -c '^fail ' $(CI_OUT)/lanes/results.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test "$$failed" -eq 0 && test "$$passed" -gt 0

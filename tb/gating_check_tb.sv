@@ -63,6 +63,9 @@ module gating_check_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam int WINDOW_CYCLES = 400;
 
+  // the specified drain window, typed in so that a wrong package value is caught
+  localparam int DRAIN_WINDOW = 12;
+
   logic xclk = 1'b0;
   logic pclk = 1'b0;
   logic xrst_n = 1'b0;
@@ -178,7 +181,7 @@ module gating_check_tb;
     xwait(WINDOW_CYCLES);
     @(negedge xclk);
     exchange_en = 1'b0;
-    xwait(DRAIN_CYCLES + 20);
+    xwait(DRAIN_WINDOW + 20);
     window = IDLE;
 
     // compute phase
@@ -196,10 +199,10 @@ module gating_check_tb;
       if (!watched(gate_names[i]))
         continue;
       watched_gates++;
-      if (exchange_edges[i] != WINDOW_CYCLES + DRAIN_CYCLES) begin
+      if (exchange_edges[i] != WINDOW_CYCLES + DRAIN_WINDOW) begin
         miscounted++;
         $display("GATING FAIL %s pulsed %0d times for a phase of %0d cycles, expected %0d", gate_names[i],
-                 exchange_edges[i], WINDOW_CYCLES, WINDOW_CYCLES + DRAIN_CYCLES);
+                 exchange_edges[i], WINDOW_CYCLES, WINDOW_CYCLES + DRAIN_WINDOW);
       end
       if (compute_edges[i] != 0) begin
         toggling++;
