@@ -6,3 +6,11 @@ flow_slice_groute,global route,-0.040,-0.140,,112 gcell edges (165 tracks),,3241
 slice_slot_fences,global route,0.032,0.000,,1698 gcell edges (4289 tracks),,3253.0
 slice_place_density,placement,0.069,0.000,,,,3265.6
 slice_groute_density,global route,0.064,0.000,,61 gcell edges (61 tracks),,3279.4
+flow_spine_synth,synthesis,0.260,0.000,,,,1296.1
+spine_first_place,placement,0.019,0.000,,,,2344.2
+spine_first_place,global route,0.025,0.000,,1808 gcell edges (2318 tracks),,2344.2
+spine_second_place,global route,0.016,0.000,,606 gcell edges (806 tracks),,2359.2
+spine_second_place_new_slice,placement,0.204,0.000,,,,2484.5
+spine_second_place_new_slice,global route,0.204,0.000,,569 gcell edges (608 tracks),,2484.5
+spine_nested_turns,placement,0.203,0.000,,,,2361.5
+spine_nested_turns,global route,0.202,0.000,,138 gcell edges (139 tracks),,2361.5

@@ -1,0 +1,115 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# bumps
+# VDD and VSS alternate on a 50 um grid centred on the die. Each column of bumps
+# sits on an M9 pair, VDD west and VSS east, so every bump lands on a strap of its
+# own net.
+set bump_pitch 50.0
+set bump_pad 16.0
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch [expr {$bump_pitch / 2}]
+set strap_offset [expr {($m9_width + $m9_spacing) / 2}]
+
+proc bump_positions {length pitch pad} {
+  set centre [expr {$length / 2}]
+  set reach [expr {int(floor(($centre - $pad / 2) / $pitch))}]
+  set positions {}
+  for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
+    lappend positions [expr {$centre + $k * $pitch}]
+  }
+  return $positions
+}
+
+set bump_columns [bump_positions $die_width $bump_pitch $bump_pad]
+set bump_rows [bump_positions $die_height $bump_pitch $bump_pad]
+
+# core grid
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name spine -voltage_domains CORE -starts_with POWER
+
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M7 pairs cross the slices' M6 straps and every row of the top. Their pitch is 18
+# steps of the 0.576 um grid, so over a slice they also cross at the same places in
+# both orientations.
+set m7_width 0.544
+set m7_spacing 0.576
+set m7_pitch 10.368
+add_pdn_stripe -grid spine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pitch 25.0
+add_pdn_stripe -grid spine -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 4.0
+
+# offsets count from the core edge to the first strap's centre
+set first_strap [expr {[lindex $bump_columns 0] - $strap_offset}]
+while {$first_strap - $m9_pitch > $core_margin + $m9_width} {
+  set first_strap [expr {$first_strap - $m9_pitch}]
+}
+add_pdn_stripe -grid spine -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+  -offset [expr {$first_strap - $core_margin}]
+
+# Cut pitches keep the kit's spacing between the cuts of wide vias above M6.
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M7}
+add_pdn_connect -grid spine -layers {M7 M8}
+add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
+
+# slices, joined from M7 over their M6 straps
+define_pdn_grid -macro -name slices -cells exchange_slice -voltage_domains CORE -grid_over_boundary -starts_with POWER
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Each bump feeds the M9 strap of its own net nearest its centre, which must lie
+# under its pad. Sign-off reads the bumps as these source points.
+proc net_straps {net_name layer_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set straps(VDD) [net_straps VDD M9]
+set straps(VSS) [net_straps VSS M9]
+set sources(VDD) {}
+set sources(VSS) {}
+for {set column 0} {$column < [llength $bump_columns]} {incr column} {
+  set x [lindex $bump_columns $column]
+  for {set row 0} {$row < [llength $bump_rows]} {incr row} {
+    set y [lindex $bump_rows $row]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set nearest ""
+    foreach strap $straps($net) {
+      if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
+        set nearest $strap
+      }
+    }
+    if {$nearest eq "" || abs($nearest - $x) > $bump_pad / 2} {
+      error "pdn: no $net strap under the bump at $x $y"
+    }
+    lappend sources($net) [list M9 $nearest $y]
+  }
+}
+
+set handle [open $::env(STAGE_OUT).bumps.toml w]
+puts $handle "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach point $sources($net) {
+    lassign $point layer x y
+    lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+}
+close $handle
+puts "pdn: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps at $bump_pitch um"
