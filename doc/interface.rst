@@ -114,6 +114,8 @@ throughput       one word per receiver per cycle
 
 Turns are crossed from slice 3 to slice 4 (top turn) and from slice 7 to slice 0 (bottom turn).
 
+At a slice's own ports, ``ring_out`` lane *t* of group 0 is the injection register of local tile *t*, and lane 8 *g* + *t* of group *g* (1 to 6) is the ring register that loaded ``ring_in`` lane 8 (*g* - 1) + *t* at the edge before. Every ring and injection register loads at each edge of the exchange phase and its drain window and while the slice is in reset, and holds at every other edge. The data bits of an injection register also hold while the lane is disabled, and its valid bit then loads zero. ``ring_in`` group 6 is read only by the receive multiplexers.
+
 ``tile_rx_data`` is defined only in a cycle in which ``tile_rx_valid`` is high. While the lane is disabled, and after the drain window, it holds its last value. In other cycles with ``tile_rx_valid`` low its value is free.
 
 Registers
