@@ -19,37 +19,37 @@ First review
      - A combinational decoder and 8:1 read multiplexer between APB ports with 50% budgets at the spine misses by about 0.3 ns at SS, and a path through a slice with 60% in and 60% out exceeds the period.
      - high
      - Every APB output of slice and spine starts at a register. A slice captures its read data and ready at the edge that accepts the transfer and drives zero otherwise. The fan-out ORs them and registers ``apb_pslverr``.
-     - Sign-off timing of the APB ports in ``func`` at both levels. Bench run ``apb``.
+     - Sign-off timing of the APB ports in ``func`` at both levels, on the routed layouts (not run yet). Bench run ``apb``.
    * - DR-2
      - 40% at the spine port and 45% at the slice pin leave 45 ps to take ``exchange_en`` to eight slices up to 250 um away.
      - high
      - ``exchange_en`` is registered at the top near its port and again beside each slice's pin and each turn bank, with a slice budget of 80%. The specification counts both stages in the exchange contract.
-     - Sign-off timing at both levels and flat timing. Bench run ``phase_edges``.
+     - Sign-off timing at both levels and flat timing (not run yet). Bench run ``window``.
    * - DR-3
      - Divide-by-4 phases high half the time leave two phases high when ``tclk`` stops, so switching the group muxes makes a rising edge on half of every slice's flip-flops.
      - high
      - The controller gates ``tclk`` into four phases that are low outside a frame and start and stop only on ``tclk`` edges, so the muxes switch between two low clocks.
-     - Bench run ``scan_clocks``. The scan shift simulation through the real controller, with edge counts per group clock, is not written yet.
+     - Bench run ``scan``. The scan shift simulation through the real controller, with edge counts per group clock, is not written yet.
    * - DR-4
      - A word sent in the last cycle of the phase on the longest path (tile 30 to tile 20, select 62, both turns) is lost when ``exchange_en`` falls three cycles later, and a word in the first cycle was dropped.
      - medium
      - The gates stay open for a drain window of 12 cycles after the last accepted cycle. The specification states which cycles accept a transmit.
-     - Bench run ``phase_edges``.
+     - Bench run ``window``.
    * - DR-5
      - The 688 valid flip-flops and their clock branches toggle through every compute phase.
      - medium
      - Valid bits are gated with the data by the phase, the drain window and reset, and clear by draining.
-     - Own simulation ``tb/gating_check_tb.sv``, which watches the gated clock pins over a compute-phase window.
+     - ``make gating-check``, which watches every gated clock pin over a compute-phase window and fails on a drain window one cycle short.
    * - DR-6
      - The synchronous reset on 2,304 data flip-flops a slice never acts behind a closed gate and costs about 22,000 cells.
      - medium
      - Data bits have no reset. Received data is defined only while ``tile_rx_valid`` is high. Valid and control registers are reset with their gates open during reset.
-     - The first synthesis cell count. Gate-level bench runs from random starts. Bench check that ``tile_rx_valid`` is low after reset.
+     - The first synthesis cell count (doc/floorplan.rst). Bench check that ``tile_rx_valid`` is low after reset. Gate-level runs from random starts in sign-off (not run yet).
    * - DR-7
      - 40% at the spine and 45% at the slice leave 45 ps for the port buffer, the wire and any clock offset between slice and top on all 2,112 receive outputs.
      - medium
      - Slice ``tile_*`` budgets are 55%, leaving the top 15% (136 ps).
-     - Sign-off timing at both levels and flat timing of the tile paths.
+     - Sign-off timing at both levels and flat timing of the tile paths (not run yet).
    * - DR-8
      - 576 tile pins on about 33 um of M4 and M6 at two-track pitch have 600 slots, and kit-style M6 straps and supply pins block about 37.
      - medium
@@ -59,7 +59,7 @@ First review
      - Interleaving by bit position mod 4 gives phase 0 nine bit positions plus the ``pclk`` flip-flops, 28.4% against 27%.
      - medium
      - The valid bits go to phase 1 and the ``pclk`` registers to phase 0. Chain count and lengths are derived from the synthesized counts.
-     - Own scan check (phase shares and chain lengths per slice), seen to fail on a bad input.
+     - ``scripts/check_floorplan`` (phase shares, chain lengths per slice), seen to fail on bad inputs. Phases pass at 25.7% at most; chains are not stitched yet.
    * - DR-10
      - After ``xrst_n`` alone, lane-enable synchronizer stages reset to 0 drop the first word and record a false valid error, and nine separate synchronizers can release slices a cycle apart.
      - medium
@@ -69,7 +69,7 @@ First review
      - A sticky bit in ``pclk`` fed by a level synchronizer misses a one-cycle error with probability 0.09, and with the bit in ``xclk`` a read right after a clear still shows it set.
      - medium
      - The sticky bit is in ``xclk``, its level is synchronized into ``pclk``, and a write of one clears it by request and acknowledge. The set wins. The bit reads zero while its clear runs.
-     - Bench run ``valid_errors``.
+     - Bench run ``errors``.
    * - DR-12
      - Turn banks, QN-only scan inverters, port buffers and turn repeaters put the top near 19,000 cells, and the total near 213,000.
      - medium
@@ -102,9 +102,9 @@ Second review
      - With ``scan_en`` fed straight to the slices, a fall in mid-frame switches the group muxes while a phase is high, cutting a pulse or loading functional data over a scanned bit.
      - high
      - The controller drives the slices' scan enable and mux selects. After the port falls it completes the frame, holds the phases low and only then drops the internal scan enable.
-     - Bench run ``scan_clocks``.
+     - Bench run ``scan``.
    * - R2-4
      - ``scan_in`` and ``scan_out`` are timed on a divided clock whose phase the tester cannot see, so a start one ``tclk`` cycle off moves the sampling point past the next bit.
      - medium
      - ``shift_clk_out`` forwards shift phase 0 to a spine port. ``scan_in`` and ``scan_out`` are constrained against it, and ``scan_en`` against ``tclk``.
-     - Sign-off timing in ``shift`` at the spine.
+     - Sign-off timing in ``shift`` at the spine (not run yet); the early sign-off reads these constraints.
