@@ -57,7 +57,8 @@ endef
 # equivalence: run_equiv TOP SYNTH_DIR NETLIST FOLDER CLOCKS
 # eqcheck refuses paths through links and inputs in its own folder, so the job runs
 # in the real folder with its inputs one level below. scan_en is held at 0, since
-# the scan flops are compared in functional mode. Only exit 0 passes.
+# the scan flops are compared in functional mode. Only exit 0 passes, and a proven
+# difference is written to difference.txt.
 EQUIV_WALL_S ?= 900
 define run_equiv
 rm -rf $(4) && mkdir -p $(4)/in
@@ -85,6 +86,8 @@ if [ -f $(2)/reference.v.boxes ]; then cp $(2)/reference.v.boxes $(4)/in/; fi
   echo "log_file: equiv.log"; } > $(4)/job.yaml
 cd "$$(realpath $(4))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
   status=$$?; tail -5 run.log; \
+  if [ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' report.json; then \
+    grep -o '"why": *"[^"]*"' report.json > difference.txt; fi; \
   if [ $$status -ne 0 ]; then echo "equivalence: exit $$status"; exit 1; fi
 echo "equivalent" > $(4)/verdict.txt
 endef
