@@ -64,7 +64,7 @@ CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
 CI_LANE_SLICE ?= ci-bench-slice
 CI_LANE_SPINE ?= ci-bench-spine
 CI_LANE_FLOW ?= $(CI_PLACE) $(CI_EQUIVALENCE) ci-early-slice ci-early-spine check-floorplan-slice \
-  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest
+  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest
 
 .PHONY: ci
 ci:
@@ -85,3 +85,24 @@ ci:
 	failed=$$(grep -c '^fail ' $(CI_OUT)/lanes/results.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" -eq 0 && test "$$passed" -gt 0
+
+# the placement checks must fail on a constraint that matches nothing and on ports
+# without delays, and the equivalence proof on a netlist with one gate changed
+.PHONY: ci-flow-selftest flow-case-unmatched flow-case-clocks_only equiv-case
+ci-flow-selftest: $(SLICE_PLACED_DB) $(SLICE_OUT)/synth/reference.v
+	! $(MAKE) --no-print-directory flow-case-unmatched
+	grep -q 'constraint matches nothing: get_ports tile_tx_parity' $(CHECK_OUT)/flow_unmatched.faults.txt
+	! $(MAKE) --no-print-directory flow-case-clocks_only
+	grep -q 'unconstrained endpoints' $(CHECK_OUT)/flow_clocks_only.faults.txt
+	! $(MAKE) --no-print-directory equiv-case
+	test ! -f $(CHECK_OUT)/equiv_broken/verdict.txt
+	test -s $(CHECK_OUT)/equiv_broken/difference.txt
+
+flow-case-unmatched flow-case-clocks_only: flow-case-%:
+	$(call run_layout,flow/common/checks.tcl,$(CHECK_OUT)/flow_$*.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=tests/cases/flow/$*.sdc STAGE_IN=$(SLICE_PLACED_DB) STAGE_OUT=$(CHECK_OUT)/flow_$*)
+
+equiv-case:
+	mkdir -p $(CHECK_OUT)
+	$(PYTHON) tests/cases/flow/break_netlist.py $(SLICE_OUT)/4_place.v $(CHECK_OUT)/broken.v
+	$(call run_equiv,$(SLICE),$(SLICE_OUT)/synth,$(CHECK_OUT)/broken.v,$(CHECK_OUT)/equiv_broken,xclk pclk shift_clk0 shift_clk1 shift_clk2 shift_clk3)
