@@ -99,3 +99,9 @@ SIM_CELLS := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asa
 define run_sim
 mkdir -p $(dir $(4)) && $(SIM_EXE) sim -nospecify $(addprefix -v ,$(SIM_CELLS)) $(addprefix -f ,$(1)) $(2) --top $(3) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 endef
+
+# simulation of a netlist with cell models of its own, whose exit status is logged
+# rather than returned: run_sim_logged CELLS FILES TOP LOG PLUSARGS
+define run_sim_logged
+$(SIM_EXE) sim -nospecify --threads 4 -v $(1) $(2) --top $(3) $(5) > $(4) 2>&1; echo "exit $$?" >> $(4)
+endef
