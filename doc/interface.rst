@@ -20,9 +20,9 @@ Name                   Value  Meaning
 ``BUS_BITS``           33     data bits and the valid bit
 ``SELECT_BITS``        6      receive select of one tile
 ``DRAIN_CYCLES``       12     cycles the gates stay open after the phase
-``SLICE_SCAN_CHAINS``  50     scan chains of one slice (S)
-``TURN_SCAN_CHAINS``   10     scan chains of one turn bank
-``SPINE_SCAN_CHAINS``  120    scan chains at the spine ports, 2S plus 20
+``SLICE_SCAN_CHAINS``  52     scan chains of one slice (S)
+``TURN_SCAN_CHAINS``   12     scan chains of one turn bank
+``SPINE_SCAN_CHAINS``  128    scan chains at the spine ports, 2S plus 24
 =====================  =====  ==========================================
 
 Spine ports
@@ -54,8 +54,8 @@ Port               Dir  Width  Clock                                            
 ``apb_pslverr``    out  1      pclk                                                      APB error, for an unmapped slice number
 ``scan_mode``      in   1      static                                                    test mode, 0 in ``func``
 ``scan_en``        in   1      tclk                                                      scan enable from the tester
-``scan_in``        in   120    shift                                                     scan chain inputs, timed against ``shift_clk_out``
-``scan_out``       out  120    shift                                                     scan chain outputs, tied low before stitching
+``scan_in``        in   128    shift                                                     scan chain inputs, timed against ``shift_clk_out``
+``scan_out``       out  128    shift                                                     scan chain outputs, tied low before stitching
 ``shift_clk_out``  out  1      shift phase 0, forwarded to the tester
 =================  ===  =====  ========================================================  ==================================================
 
@@ -73,8 +73,8 @@ Port                     Dir  Width   Clock                                     
 ``presetn``              in   1       pclk                                           APB reset, synchronous, active low
 ``shift_clk0`` to ``3``  in   1 each  shift phases 0 to 3
 ``scan_en``              in   1       static                                         internal scan enable from the controller
-``scan_in``              in   50      shift                                          scan chain inputs
-``scan_out``             out  50      shift                                          scan chain outputs, tied low before stitching
+``scan_in``              in   52      shift                                          scan chain inputs
+``scan_out``             out  52      shift                                          scan chain outputs, tied low before stitching
 ``exchange_en``          in   1       xclk                                           registered exchange phase from the top
 ``slice_id``             in   3       static                                         strap, tied by the top per instance
 ``tile_tx_data``         in   256     xclk                                           transmit data of the local tiles

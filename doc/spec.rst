@@ -172,11 +172,11 @@ Scan
 
 Scan is mux-D full scan with ASAP7 SDFH cells, which have only an inverting output, so chains invert. In each slice the ``xclk`` registers form four shift groups. Each group's clock is a ``clock_mux`` (``shift_clkN`` in shift, else ``xclk``) followed by its clock gates, whose test enable is the internal scan enable. The ``pclk`` registers take ``shift_clk0`` in shift through a ``clock_mux`` of their own and count towards phase 0. At the top, the ``exchange_en`` register, the reset distribution registers and ``apb_fanout`` take ``shift_clk0`` in shift, each clock domain through a ``clock_mux`` of its own.
 
-Groups are interleaved across the slice by bit position, so every 50 um bump cell sees all four phases. Data bit *b* (0 to 31) of every ring, injection, turn and receive register is in group *b* mod 4. The valid bits are in group 1, the select registers in groups 2 and 3, and the ``xclk`` control registers and synchronizers in group 0, so that phase 0, which also carries the ``pclk`` registers, does not also carry the ninth bit position. Phase shares count every flip-flop of the slice, synchronizer stages included, because each one takes its phase's edge in shift.
+Groups are interleaved across the slice by bit position, so every 50 um bump cell sees all four phases. Data bit *b* (0 to 31) of every ring, injection, turn and receive register is in group *b* mod 4. The valid bits are in group 1, the select registers in groups 2 and 3 (with the exception given below), and the ``xclk`` control registers and synchronizers in group 0, so that phase 0, which also carries the ``pclk`` registers, does not also carry the ninth bit position. Phase shares count every flip-flop of the slice, synchronizer stages included, because each one takes its phase's edge in shift.
 
 A chain stays within one functional clock domain and one shift phase. All chains of a slice, the ``pclk`` chain included, are balanced within 2%, and no phase carries more than 27% of a slice's flip-flops. The top concatenates chain *i* of the four slices of each column and stitches its own turn banks into ``TURN_SCAN_CHAINS`` chains each. The number of chains and their lengths are derived in the floorplan chapter from the synthesized flip-flop counts.
 
-The first synthesis gives each slice 2,681 flip-flops, of which 2,617 are scanned and 27 of those are ``pclk`` registers. With the control registers and the ``xclk`` synchronizers first in group 3, the placed slice carried 27.1% of its flip-flops on phase 3 (run flow_slice_place), so they were moved to group 0, which gives about 689, 648, 672 and 672 flip-flops (25.7, 24.2, 25.1 and 25.1%). A ``pclk`` chain of 27 flip-flops would hold every other chain to exactly 27 for a 2% balance, which the counts do not divide into. The chain plan is therefore still open, and the ports keep ``SLICE_SCAN_CHAINS`` = 50 until the chains are stitched.
+The chain plan is derived in the scan chapter (scan.rst): 51 ``xclk`` chains of 50 or 51 flip-flops and one ``pclk`` chain of 27 a slice, so ``SLICE_SCAN_CHAINS`` = 52. The ``pclk`` chain cannot be balanced with the others within 2%, since a domain of 27 flip-flops would hold every chain to exactly 27 and the 2,590 scanned ``xclk`` flip-flops do not divide by 27. That miss is listed as open. To fill whole chains on every phase, the selects of tiles 6 and 7 in select copies 0 and 2 shift on groups 0 and 1, which gives 610, 660, 660 and 660 scanned ``xclk`` flip-flops on phases 0 to 3 and phase shares of 26.1, 24.6, 24.6 and 24.6% of all 2,681 flip-flops.
 
 Flip-flops outside the chains:
 

@@ -19,8 +19,17 @@ package exchange_pkg;
   localparam int SHIFT_PHASES = 4;
   localparam int VALID_GROUP = 1;
   localparam int CONTROL_GROUP = 0;
-  localparam int SLICE_SCAN_CHAINS = 50;
-  localparam int TURN_SCAN_CHAINS = 10;
+
+  // select register groups by copy. The last two tiles of copies 0 and 2 shift on
+  // groups 0 and 1, so that every phase fills whole chains of 50 and 51 flip-flops.
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_MOVED_TILES = 2;
+  localparam logic [SELECT_COPIES-1:0][1:0] SELECT_GROUP = {2'd3, 2'd3, 2'd2, 2'd2};
+  localparam logic [SELECT_COPIES-1:0][1:0] SELECT_MOVED_GROUP = {2'd3, 2'd1, 2'd2, 2'd0};
+
+  // 51 xclk chains (12 on phase 0, 13 on each other phase) and one pclk chain
+  localparam int SLICE_SCAN_CHAINS = 52;
+  localparam int TURN_SCAN_CHAINS = 12;
   localparam int SPINE_SCAN_CHAINS = 2 * SLICE_SCAN_CHAINS + 2 * TURN_SCAN_CHAINS;
 
   // apb

@@ -1,0 +1,115 @@
+Scan
+====
+
+Both levels use mux-D full scan with the ASAP7 ``SDFH`` flip-flop, which has only an inverting output, so every hop of a chain inverts. Each slice has 52 chains (``SLICE_SCAN_CHAINS``): 51 in the ``xclk`` domain, 50 or 51 flip-flops long, and one ``pclk`` chain of 27. A chain stays within one clock domain and one shift phase. The chains are stitched by location after placement, and a shift simulation of the stitched netlist loads and unloads every chain through the real clock controller and group clock multiplexers.
+
+Shift groups
+------------
+
+Every ``xclk`` register of a slice belongs to one of four shift groups. A group's clock is its ``clock_mux`` (``shift_clkN`` in shift, else ``xclk``) followed by the clock gates of its registers. The ``pclk`` registers take ``shift_clk0`` in shift through a multiplexer of their own and so shift on phase 0.
+
+===============================================  ========================  =====
+Registers                                        Group                     Count
+===============================================  ========================  =====
+ring, injection and receive data bit *b*         *b* mod 4                 2,304
+ring, injection and receive valid bits           1                         72
+select copy 0, tiles 0 to 5                      2                         36
+select copy 0, tiles 6 and 7                     0                         12
+select copy 1                                    2                         48
+select copy 2, tiles 0 to 5                      3                         36
+select copy 2, tiles 6 and 7                     1                         12
+select copy 3                                    3                         48
+``xclk`` control, sticky errors, acknowledges    0                         22
+``pclk`` registers                               phase 0                   27
+synchronizer stages, both domains                phase 0, not scanned      64
+===============================================  ========================  =====
+
+The select groups are set in ``exchange_pkg`` (``SELECT_GROUP``, ``SELECT_MOVED_GROUP`` and ``SELECT_MOVED_TILES``). A copy whose last two tiles are on another group has a second clock gate for them.
+
+Chain plan
+----------
+
+The chain length is the mean rounded up, 2,617 scanned flip-flops over 52 chains, which gives 51. Each group then fills as few chains as that allows, and the sum must equal the ports. Chains of 50 or 51 flip-flops are within 2% of each other, so a group of *n* flip-flops in *c* chains needs 50 *c* <= *n* <= 51 *c*.
+
+With all selects on groups 2 and 3, the ``xclk`` groups held 598, 648, 672 and 672 flip-flops. None of these counts fits: 598 lies between 11 chains (at most 561) and 12 (at least 600), 648 below 13 chains (650), and 672 between 13 (663) and 14 (700). Moving the selects of two tiles of copy 0 to group 0 and two tiles of copy 2 to group 1 gives 610, 660, 660 and 660.
+
+=============  ===========  ======  =============================  ==============================
+Group          Flip-flops   Chains  Lengths                        ``scan_in``, ``scan_out``
+=============  ===========  ======  =============================  ==============================
+``xclk`` 0     610          12      10 of 51, 2 of 50              0 to 11
+``xclk`` 1     660          13      10 of 51, 3 of 50              12 to 24
+``xclk`` 2     660          13      10 of 51, 3 of 50              25 to 37
+``xclk`` 3     660          13      10 of 51, 3 of 50              38 to 50
+``pclk``       27           1       27                             51
+=============  ===========  ======  =============================  ==============================
+
+Within a group the longer chains come first. Phase shares count every flip-flop of the slice, the unscanned synchronizer stages included, because each one takes its phase's edge in shift.
+
+=====  ==========  ========  ===================  =====  =====
+Phase  ``xclk``    ``pclk``  Synchronizer stages  All    Share
+=====  ==========  ========  ===================  =====  =====
+0      610         27        64                   701    26.1%
+1      660                                        660    24.6%
+2      660                                        660    24.6%
+3      660                                        660    24.6%
+=====  ==========  ========  ===================  =====  =====
+
+Every phase is within the 27% of the specification.
+
+The ``pclk`` chain misses the 2% balance. The ``pclk`` domain has 27 flip-flops and a chain may not leave its domain, so a 2% balance would hold every chain of the slice to exactly 27 flip-flops, and 2,590 ``xclk`` flip-flops do not divide by 27. The 51 ``xclk`` chains are within 2% of each other (50 to 51), and the miss stays listed in ``signoff/pending`` under ``check_floorplan.slice.scan_chains``. Since every chain is shifted for as many frames as the longest one, the short chain costs no test time.
+
+Unscanned flip-flops
+--------------------
+
+=================================================  =====  ===========================================================
+Flip-flops                                         Count  Reason
+=================================================  =====  ===========================================================
+slice synchronizer stages                          64     a scan path would bypass the crossing that they protect
+controller phase enables, frame and hold state     7      they make the shift clocks
+controller falling-edge stages and pulse control   6      they make the capture pulses
+reset synchronizers of the top (``DFFASRHQN``)     4      asynchronous reset, no scan twin in the kit
+=================================================  =====  ===========================================================
+
+The synchronizer stages stay plain ``DFFHQN`` cells without a scan input, so no chain runs through one or ends on a first stage.
+
+Stitching
+---------
+
+After the floorplan, ``flow/common/scan_swap.tcl`` replaces each flip-flop by its scan twin, with SE on the scan enable and SI on the flop's own QN. The slice takes the port ``scan_en``. A block whose scan enable comes from inside names it in its setup as ``scan_enable_net``, either a net or a pin on the net (``INSTANCE/PIN``), since synthesis names that net freely. At the top this is ``u_control_mux.u_and_or/B2``, the select of a clock multiplexer that the controller's scan enable drives. On the spine's floorplan the swap then replaced 3,713 flip-flops and kept 17 plain. Flip-flops named in ``scan_plain_flops`` stay plain, and a flip-flop without a twin that is not named there stops the step.
+
+After placement, ``flow/common/scan_stitch.tcl`` finds each scan flip-flop's domain and phase from its clock fan-in, back through buffers, multiplexers and the clock input of each gate to the clock ports (``scan_domain_clocks`` and ``scan_phase_clocks``, which default to the slice's ports). It derives the plan above from the counts and the number of ``scan_in`` ports and stops if they do not agree. A group's flip-flops are sorted by height and cut into one horizontal strip a chain. A chain runs west along the lower half of its strip and back east along the upper half, so both of its ends lie at the east edge with the scan ports. The first SI takes ``scan_in``, each following SI the previous QN, and the last QN drives the ``scan_out`` port buffer in place of the tie cell that the RTL left there.
+
+The step writes ``4_stitch.chains.txt`` beside the database: for each chain its domain, phase, length, inversion and end flip-flops. A chain of odd length returns the complement of what entered it. The stitched slice gives these chains, with the floorplan check on its DEF:
+
+.. code-block:: text
+
+   scan: 2617 flops for 52 chains of at most 51
+   scan: xclk phase 0, 610 flops in 12 chains
+   scan: pclk phase 0, 27 flops in 1 chains
+   PASS slice scan phases: phase 0 26.1%, phase 1 24.6%, phase 2 24.6%, phase 3 24.6% of 2681 flip-flops by their clock fan-in, 0 on no shift phase
+   OPEN slice scan chains: 52 chains of 27 to 51 flip-flops (88.9%, at most 2%); lengths differ by 88.9%
+
+Spine chains
+------------
+
+The top joins chain *i* of the four slices of each column in ring order. Spine chains 0 to 51 run through slices 0 to 3 and chains 52 to 103 through slices 4 to 7, which makes 200 to 204 ``xclk`` flip-flops a chain and 108 on the two ``pclk`` chains. The turn banks have ``TURN_SCAN_CHAINS`` = 12 chains each, ports 104 to 127.
+
+A turn bank holds 1,854 scan flip-flops: 454 on phase 0 (with its six control registers), 504 on phase 1 (with the 56 valid bits) and 448 on each of phases 2 and 3. Ten chains would leave two phases with two chains each, 224 flip-flops long, longer than the slices' 204, so the turn chains would set the shift length of the spine. Twelve chains a bank, three a phase, keep every turn chain within 168. The top's three ``pclk`` registers (the APB reset register and the fan-out's reset and answer registers) belong to no chain port yet, and the top's stitching is not written.
+
+Shift simulation
+----------------
+
+``make scan-shift-check`` simulates the stitched slice netlist with the kit's cell models (``tests/scan/scan_shift_tb.sv``). The RTL ``scan_clock_controller`` drives it from ``tclk``, ``xclk``, ``scan_mode`` and ``scan_en``, so the shift phases, the internal scan enable and the capture pulses reach the slice as they do in the spine, and every group clock passes through the slice's own clock multiplexers and gates. The LVT and SLVT cells take the RVT models under their own names, since the kit has models for RVT only.
+
+The bench reads the stitching record and checks it against the netlist. After each frame every ``scan_out`` must show the bit that entered its chain *length* - 1 frames earlier, inverted when the length is odd, and a chain's output may change only at its own phase. Four windows of 51 frames load three random patterns and unload them, with ``xclk`` stopped between windows. A last run shifts, captures and shifts again with ``xclk`` running. At the end of each window the rising edges at every group clock are counted, and scan enable may change only while all shift phases and ``xclk`` at the slice are low.
+
+=====================  ======================================================  ===============
+Window                 Rising edges at groups 0 to 3, ``pclk`` group           Expected
+=====================  ======================================================  ===============
+each of 4 shifts       51, 51, 51, 51, 51                                      51 each
+shift, capture, shift  104, 104, 104, 104, 102                                 2 x 51 + 2, 102
+=====================  ======================================================  ===============
+
+The run on the stitched slice of ``build/scan`` passed with 8,043 bit checks over 306 frames (``SCAN PASS``). ``make scan-shift-selftest`` swaps the scan inputs of the second flip-flops of chains 0 and 12 in a copy of the netlist (``tests/cases/scan/swap_links.py``), and the bench fails on it with wrong bits at ``scan_out[0]`` and ``scan_out[12]`` (``SCAN FAIL``).
+
+The simulation runs at slice level. A spine-level run through the stitched top, with the turn chains and the slices' chains joined, waits for the top's stitching.
