@@ -29,7 +29,7 @@ First review
      - Divide-by-4 phases high half the time leave two phases high when ``tclk`` stops, so switching the group muxes makes a rising edge on half of every slice's flip-flops.
      - high
      - The controller gates ``tclk`` into four phases that are low outside a frame and start and stop only on ``tclk`` edges, so the muxes switch between two low clocks.
-     - Bench run ``scan``. The scan shift simulation through the real controller, with edge counts per group clock, is not written yet.
+     - Bench run ``scan``. ``make scan-shift-check`` shifts patterns through every chain of a stitched slice driven by the real controller and counts the edges at each group clock per window (no extra edge on a mode change). The same simulation through the stitched spine is not written yet.
    * - DR-4
      - A word sent in the last cycle of the phase on the longest path (tile 30 to tile 20, select 62, both turns) is lost when ``exchange_en`` falls three cycles later, and a word in the first cycle was dropped.
      - medium

@@ -556,4 +556,396 @@ package exchange_model_pkg;
 
   endclass
 
+  // One slice at its own ports. The pin registers of xrst_n, presetn and exchange_en are
+  // the slice's, and its group clocks take either an xclk edge or one shift phase.
+  class slice_model;
+
+    // xclk domain
+    flag_t reset_pin;
+    flag_t phase_pin;
+    int drain;
+    flag_t lane_seen [3][TILES_PER_SLICE];
+    bus_t injection [TILES_PER_SLICE];
+    bus_t ring [RING_BUSES];
+    bus_t receive [TILES_PER_SLICE];
+    bit [SELECT_BITS-1:0] select [TILES_PER_SLICE];
+    bit select_known [TILES_PER_SLICE];
+    bit [SELECT_BITS-1:0] select_part [SHIFT_PHASES][TILES_PER_SLICE];
+    bit select_part_known [SHIFT_PHASES][TILES_PER_SLICE];
+    bit [DATA_BITS-1:0] receive_known [TILES_PER_SLICE];
+    bit receive_loaded [TILES_PER_SLICE];
+    bit ring_loaded [RING_BUSES];
+    bit injection_loaded [TILES_PER_SLICE];
+    flag_t sticky [TILES_PER_SLICE];
+    flag_t request_sync [2][TILES_PER_SLICE];
+    flag_t acknowledge [TILES_PER_SLICE];
+
+    // pclk domain
+    flag_t p_reset_pin;
+    flag_t lane_enable [TILES_PER_SLICE];
+    flag_t clear_request [TILES_PER_SLICE];
+    flag_t acknowledge_sync [2][TILES_PER_SLICE];
+    flag_t sticky_seen [3][TILES_PER_SLICE];
+    flag_t busy_before [TILES_PER_SLICE];
+    bit disturbed [TILES_PER_SLICE];
+    flag_t ready;
+    bit [APB_DATA_BITS-1:0] read_data;
+    bit [APB_DATA_BITS-1:0] read_known;
+    bit [2:0] slice_id;
+
+    function new(bit [2:0] id);
+      slice_id = id;
+      forget();
+    endfunction
+
+    function void forget();
+      bus_t unknown_bus;
+      unknown_bus.valid = EITHER;
+      unknown_bus.known = 1'b0;
+      unknown_bus.data = '0;
+      reset_pin = EITHER;
+      phase_pin = EITHER;
+      drain = -1;
+      p_reset_pin = EITHER;
+      ready = EITHER;
+      read_data = '0;
+      read_known = '0;
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        for (int stage = 0; stage < 3; stage++) begin
+          lane_seen[stage][t] = EITHER;
+          sticky_seen[stage][t] = EITHER;
+        end
+        for (int stage = 0; stage < 2; stage++) begin
+          request_sync[stage][t] = EITHER;
+          acknowledge_sync[stage][t] = EITHER;
+        end
+        injection[t] = unknown_bus;
+        receive[t] = unknown_bus;
+        receive_known[t] = '0;
+        select[t] = '0;
+        select_known[t] = 1'b0;
+        for (int k = 0; k < SHIFT_PHASES; k++) begin
+          select_part[k][t] = '0;
+          select_part_known[k][t] = 1'b0;
+        end
+        receive_loaded[t] = 1'b1;
+        injection_loaded[t] = 1'b1;
+        sticky[t] = EITHER;
+        acknowledge[t] = EITHER;
+        lane_enable[t] = EITHER;
+        clear_request[t] = EITHER;
+        busy_before[t] = EITHER;
+        disturbed[t] = 1'b0;
+      end
+      for (int l = 0; l < RING_BUSES; l++) begin
+        ring[l] = unknown_bus;
+        ring_loaded[l] = 1'b1;
+      end
+    endfunction
+
+    function flag_t drain_running();
+      if (drain < 0)
+        return EITHER;
+      return drain > 0 ? HIGH : LOW;
+    endfunction
+
+    // the select registers of tiles 6 and 7 lie in all four groups, the others in groups 2 and 3
+    function bit select_in_group(int t, int k);
+      return k >= 2 || t >= 6;
+    endfunction
+
+    function flag_t phase_open();
+      return flag_or(flag_or(phase_pin, drain_running()), flag_not(reset_pin));
+    endfunction
+
+    // source s of a receive multiplexer
+    function bus_t source_bus(int s);
+      bus_t word;
+      word.valid = LOW;
+      word.known = 1'b0;
+      word.data = '0;
+      if (s >= SLICES * TILES_PER_SLICE)
+        return word;
+      if (s < TILES_PER_SLICE)
+        return injection[s];
+      return ring[s - TILES_PER_SLICE];
+    endfunction
+
+    function bus_t selected(int t);
+      bus_t word;
+      if (select_known[t])
+        return source_bus(select[t]);
+      word.valid = LOW;
+      word.known = 1'b0;
+      word.data = '0;
+      for (int s = 0; s < SLICES * TILES_PER_SLICE; s++)
+        if (source_bus(s).valid != LOW)
+          word.valid = EITHER;
+      return word;
+    endfunction
+
+    // data bits that load, as a mask, with the flags of the register
+    function bus_t masked(flag_t load, bit [DATA_BITS-1:0] mask, bus_t next, bus_t held);
+      bus_t result = held;
+      if (load == HIGH) begin
+        result.data = (held.data & ~mask) | (next.data & mask);
+        result.known = (held.known || mask == '1) && next.known;
+      end else if (load == EITHER) begin
+        result.data = (held.data & ~mask) | (next.data & mask);
+        result.known = held.known && next.known && ((held.data ^ next.data) & mask) == '0;
+      end
+      return result;
+    endfunction
+
+    // An xclk edge clocks every group. A shift phase k clocks the data bits b with
+    // b mod 4 = k through gates held open by scan_en, the valid bits on phase 1, the
+    // control registers and synchronizers on phase 0 and the selects on phases 2 and 3.
+    function void clock_edge(int shift_phase, bit reset_n, bit exchange_en,
+                             bit [TILES_PER_SLICE-1:0] tx_valid,
+                             bit [TILES_PER_SLICE*DATA_BITS-1:0] tx_data,
+                             bit [TILES_PER_SLICE*SELECT_BITS-1:0] rx_sel,
+                             bit [RING_BUSES-1:0] in_valid,
+                             bit [RING_BUSES*DATA_BITS-1:0] in_data);
+      bit shifting = shift_phase >= 0;
+      bit [DATA_BITS-1:0] mask;
+      bit valid_edge;
+      bit control_edge;
+      flag_t run;
+      flag_t open;
+      flag_t gate;
+      flag_t enable [TILES_PER_SLICE];
+      flag_t load;
+      flag_t set;
+      flag_t clear;
+      flag_t kept;
+      bus_t sent;
+      bus_t word;
+      bus_t next_injection [TILES_PER_SLICE];
+      bus_t next_ring [RING_BUSES];
+      bus_t next_receive [TILES_PER_SLICE];
+      flag_t next_sticky [TILES_PER_SLICE];
+      flag_t next_acknowledge [TILES_PER_SLICE];
+
+      for (int b = 0; b < DATA_BITS; b++)
+        mask[b] = !shifting || b % SHIFT_PHASES == shift_phase;
+      valid_edge = !shifting || shift_phase == VALID_GROUP;
+      control_edge = !shifting || shift_phase == CONTROL_GROUP;
+      run = reset_pin;
+      open = phase_open();
+      gate = shifting ? HIGH : open;
+      for (int t = 0; t < TILES_PER_SLICE; t++)
+        enable[t] = flag_merge(lane_seen[1][t], lane_seen[2][t]);
+
+      // injection registers and valid errors
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        sent.valid = flag_and(flag_and(phase_pin, flag_of(tx_valid[t])), enable[t]);
+        sent.data = tx_data[t * DATA_BITS +: DATA_BITS];
+        sent.known = 1'b1;
+        load = shifting ? HIGH : flag_and(open, enable[t]);
+        next_injection[t] = masked(load, mask, sent, injection[t]);
+        next_injection[t].valid = valid_edge ? flag_and(run, flag_pick(gate, sent.valid, injection[t].valid))
+                                             : injection[t].valid;
+        injection_loaded[t] = load != LOW || (valid_edge && gate != LOW);
+
+        set = flag_and(flag_and(run, phase_pin), flag_and(flag_of(tx_valid[t]), flag_not(enable[t])));
+        clear = flag_and(request_sync[1][t], flag_not(acknowledge[t]));
+        if (disturbed[t])
+          kept = flag_merge(sticky[t], LOW);
+        else
+          kept = flag_and(sticky[t], flag_not(clear));
+        next_sticky[t] = flag_and(run, flag_or(set, kept));
+        next_acknowledge[t] = flag_and(run, request_sync[1][t]);
+      end
+
+      // ring registers
+      for (int l = 0; l < RING_BUSES; l++) begin
+        word.valid = flag_of(in_valid[l]);
+        word.data = in_data[l * DATA_BITS +: DATA_BITS];
+        word.known = 1'b1;
+        next_ring[l] = masked(gate, mask, word, ring[l]);
+        next_ring[l].valid = valid_edge ? flag_and(run, flag_pick(gate, word.valid, ring[l].valid)) : ring[l].valid;
+        ring_loaded[l] = gate != LOW;
+      end
+
+      // receive registers
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        word = selected(t);
+        load = shifting ? HIGH : flag_and(open, enable[t]);
+        next_receive[t] = masked(load, mask, word, receive[t]);
+        if (load == HIGH)
+          receive_known[t] = (receive_known[t] & ~mask) | (mask & {DATA_BITS{word.known}});
+        else if (load == EITHER)
+          receive_known[t] &= ~(mask & ~({DATA_BITS{word.known}} & ~(word.data ^ receive[t].data)));
+        next_receive[t].valid = valid_edge ? flag_and(run, flag_pick(gate, flag_and(word.valid, enable[t]),
+                                                                     receive[t].valid))
+                                           : receive[t].valid;
+        receive_loaded[t] = load != LOW || (valid_edge && gate != LOW);
+      end
+
+      // A select is known only where all of its registers hold the same value, and
+      // their reset value is not specified.
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        select_known[t] = 1'b1;
+        for (int k = 0; k < SHIFT_PHASES; k++) begin
+          if (!select_in_group(t, k))
+            continue;
+          if (!shifting || shift_phase == k) begin
+            if (run != HIGH) begin
+              select_part_known[k][t] = 1'b0;
+            end else if (gate == HIGH) begin
+              select_part[k][t] = rx_sel[t * SELECT_BITS +: SELECT_BITS];
+              select_part_known[k][t] = 1'b1;
+            end else if (gate == EITHER) begin
+              select_part_known[k][t] &= select_part[k][t] == rx_sel[t * SELECT_BITS +: SELECT_BITS];
+            end
+          end
+          select[t] = select_part[k][t];
+          select_known[t] &= select_part_known[k][t] && select_part[k][t] == select_part[2][t];
+        end
+      end
+
+      injection = next_injection;
+      ring = next_ring;
+      receive = next_receive;
+      if (!control_edge)
+        return;
+
+      // pin registers, drain window and synchronizers
+      if (run == LOW)
+        drain = 0;
+      else if (run == EITHER || phase_pin == EITHER)
+        drain = -1;
+      else if (phase_pin == HIGH)
+        drain = DRAIN_CYCLES;
+      else if (drain > 0)
+        drain = drain - 1;
+      phase_pin = flag_and(run, flag_of(exchange_en));
+      reset_pin = flag_of(reset_n);
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        lane_seen[2][t] = lane_seen[1][t];
+        lane_seen[1][t] = lane_seen[0][t];
+        lane_seen[0][t] = lane_enable[t];
+        request_sync[1][t] = request_sync[0][t];
+        request_sync[0][t] = clear_request[t];
+        sticky[t] = next_sticky[t];
+        acknowledge[t] = next_acknowledge[t];
+      end
+    endfunction
+
+    // edge that clocks no register
+    function void idle_edge();
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        receive_loaded[t] = 1'b0;
+        injection_loaded[t] = 1'b0;
+      end
+      for (int l = 0; l < RING_BUSES; l++)
+        ring_loaded[l] = 1'b0;
+    endfunction
+
+    function void register_value(int offset, flag_t busy [TILES_PER_SLICE],
+                                 output bit [APB_DATA_BITS-1:0] value,
+                                 output bit [APB_DATA_BITS-1:0] known);
+      flag_t now_bit;
+      flag_t before_bit;
+      flag_t bit_flag;
+      value = '0;
+      known = '1;
+      case (offset)
+        REGISTER_SLICE_ID: begin
+          value[2:0] = slice_id;
+          value[11:8] = TILES_PER_SLICE[3:0];
+        end
+        REGISTER_LANE_EN: begin
+          for (int t = 0; t < TILES_PER_SLICE; t++) begin
+            value[t] = lane_enable[t] == HIGH;
+            known[t] = lane_enable[t] != EITHER;
+          end
+        end
+        REGISTER_VALID_ERR: begin
+          for (int t = 0; t < TILES_PER_SLICE; t++) begin
+            now_bit = flag_and(flag_not(busy[t]), sticky_seen[1][t]);
+            before_bit = flag_and(flag_not(busy_before[t]), sticky_seen[2][t]);
+            bit_flag = disturbed[t] ? EITHER : flag_merge(now_bit, before_bit);
+            value[t] = bit_flag == HIGH;
+            known[t] = bit_flag != EITHER;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // pclk edge, or shift phase 0 in shift
+    function void pclk_edge(bit reset_n, bit psel, bit pwrite, bit [SLICE_ADDR_BITS-1:0] paddr,
+                            bit [APB_DATA_BITS-1:0] pwdata);
+      flag_t run = p_reset_pin;
+      flag_t busy [TILES_PER_SLICE];
+      flag_t start [TILES_PER_SLICE];
+      flag_t accept;
+      bit [APB_DATA_BITS-1:0] value;
+      bit [APB_DATA_BITS-1:0] known;
+      int offset = int'(paddr[SLICE_ADDR_BITS-1:2]);
+      bit active;
+
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        busy[t] = flag_or(clear_request[t], acknowledge_sync[1][t]);
+        start[t] = LOW;
+      end
+      accept = flag_and(run, flag_and(flag_of(psel), flag_not(ready)));
+      register_value(offset, busy, value, known);
+      if (accept == HIGH && !pwrite) begin
+        read_data = value;
+        read_known = known;
+      end else if (accept == EITHER && !pwrite) begin
+        read_data = '0;
+        read_known = known & ~value;
+      end else begin
+        read_data = '0;
+        read_known = '1;
+      end
+      ready = accept;
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        if (pwrite && offset == REGISTER_LANE_EN)
+          lane_enable[t] = flag_pick(accept, flag_of(pwdata[t]), lane_enable[t]);
+        if (pwrite && offset == REGISTER_VALID_ERR && pwdata[t])
+          start[t] = flag_and(accept, flag_not(busy[t]));
+        if (run == LOW)
+          lane_enable[t] = HIGH;
+        else if (run == EITHER)
+          lane_enable[t] = flag_merge(lane_enable[t], HIGH);
+      end
+
+      // clear handshakes
+      for (int t = 0; t < TILES_PER_SLICE; t++) begin
+        active = clear_request[t] != LOW || acknowledge_sync[0][t] != LOW || acknowledge_sync[1][t] != LOW ||
+                 request_sync[0][t] != LOW || request_sync[1][t] != LOW || acknowledge[t] != LOW;
+        if (run != HIGH && active)
+          disturbed[t] = 1'b1;
+        else if (!active)
+          disturbed[t] = 1'b0;
+        clear_request[t] = flag_and(run, flag_pick(clear_request[t], flag_not(acknowledge_sync[1][t]), start[t]));
+        acknowledge_sync[1][t] = acknowledge_sync[0][t];
+        acknowledge_sync[0][t] = acknowledge[t];
+        sticky_seen[2][t] = sticky_seen[1][t];
+        sticky_seen[1][t] = sticky_seen[0][t];
+        sticky_seen[0][t] = sticky[t];
+        busy_before[t] = busy[t];
+      end
+      p_reset_pin = flag_of(reset_n);
+    endfunction
+
+    // expected outputs
+    function bus_t ring_out(int l);
+      if (l < TILES_PER_SLICE)
+        return injection[l];
+      return ring[l - TILES_PER_SLICE];
+    endfunction
+
+    function bit ring_out_loaded(int l);
+      if (l < TILES_PER_SLICE)
+        return injection_loaded[l];
+      return ring_loaded[l - TILES_PER_SLICE];
+    endfunction
+
+  endclass
+
 endpackage

@@ -149,3 +149,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after placement, and the RTL ties scan_out low"
+
+# the slice at its own ports: ring holding, lane enables, resets and shift phases
+[[extra_bench]]
+top = "exchange_slice_tb"
+files = ["model/exchange_model_pkg.sv", "tb/exchange_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=lanes", "+test=resets", "+test=shift", "+test=random +seed=1", "+test=random +seed=2"]

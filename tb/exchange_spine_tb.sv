@@ -175,6 +175,12 @@ module exchange_spine_tb;
   real pulses_allowed_until = -1.0;
   bit pulses_allowed = 1'b0;
 
+  // capture edge monitor
+  bit capture_watch = 1'b0;
+  real phase_rise_time = -1000.0;
+  real capture_edge_time = -1000.0;
+  int capture_edges = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= SHOWN_FAILURES)
@@ -296,6 +302,21 @@ module exchange_spine_tb;
         fail("shift_clk_out pulses with scan_en low after the frame ended");
       pulse_rise_time = $realtime;
       pulse_count++;
+    end
+  end
+
+  // In scan mode the receive registers see xclk only as capture pulses, which come after
+  // the internal scan enable has fallen, one tclk cycle after the frame's last phase.
+  always @(posedge shift_clk_out)
+    phase_rise_time = $realtime;
+
+  always @(tile_rx_valid or tile_rx_data) begin
+    if (capture_watch && $realtime == last_xclk_edge_time && $realtime != capture_edge_time) begin
+      capture_edge_time = $realtime;
+      capture_edges++;
+      if ($realtime < phase_rise_time + 4.5 * TCLK_PERIOD)
+        fail($sformatf("receive outputs changed on an xclk edge %0.3f ns after a frame started, before the frame and its tclk cycle ended",
+                       $realtime - phase_rise_time));
     end
   end
 
@@ -1362,6 +1383,7 @@ module exchange_spine_tb;
 
   task automatic test_scan();
     int lengths [13] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 16, 31};
+    int earlier;
     tclk_running = 1'b1;
     repeat (8) @(posedge tclk);
     capture_mode();
@@ -1396,6 +1418,23 @@ module exchange_spine_tb;
       pulses_allowed_until = $realtime + 4.0 * TCLK_PERIOD;
       repeat (24) @(posedge tclk);
     end
+    // frames ending at each point, with the gates open so that a capture pulse shows
+    set_rates(100);
+    phase_level = 1'b1;
+    score_from = 32'h7fff_ffff;
+    capture_watch = 1'b1;
+    for (int length = 9; length <= 16; length++) begin
+      earlier = capture_edges;
+      scan_window(length, 1'b0);
+      checks++;
+      if (capture_edges - earlier != 2)
+        fail($sformatf("receive outputs changed on %0d xclk edges after a shift, expected the 2 capture pulses",
+                       capture_edges - earlier));
+    end
+    capture_watch = 1'b0;
+    set_rates(0);
+    phase_level = 1'b0;
+
     checks++;
     if (pulse_count < $size(lengths))
       fail($sformatf("only %0d shift pulses in the scan run", pulse_count));
@@ -1409,6 +1448,7 @@ module exchange_spine_tb;
     model.forget();
     judging = 1'b1;
     reset_both();
+    score_from = cycle;
     set_rates(100);
     phase_level = 1'b1;
     xwait(200);
