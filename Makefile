@@ -19,10 +19,14 @@ help:
 	@echo "make slice-place       port-buffer strips, placement, repair and legalization"
 	@echo "make slice-groute      global route of the placed slice, congestion and timing"
 	@echo "make slice-timing      functional-mode timing of the routed estimate"
+	@echo "make slice-cts         clock tree, setup and hold repair at SS and FF"
+	@echo "make slice-route       global and detailed routing of the slice, M1 to M6"
+	@echo "make slice-final       fill, final DEF, database, netlist and GDS of the slice"
 	@echo "make slice-images      pictures of the slice under runs/"
 	@echo "make slice-abstract    LEF and SS, TT and FF timing views of the slice for the spine"
 	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
 	@echo "make gating-check      gated clocks stay quiet in the compute phase"
+	@echo "make four-state-check  no control output is unknown after reset"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
 	@echo "make ci                every step of continuous integration"
 	@echo "make clean-flow        remove $(FLOW_BUILD)"
@@ -92,6 +96,54 @@ $(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 $(SLICE_ABSTRACT)_tt.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 	$(call abstract_session,tt,$(TT_LIBS),)
 
+# clock tree, routing and the final layout
+# A scan stitching stage slots in by naming its database as SLICE_CTS_IN.
+SLICE_CTS_IN ?= $(SLICE_OUT)/4_place.odb
+SLICE_CORNERS := CORNERS="ss ff"
+SLICE_TREE := TREE_BUILT=1 $(SLICE_CORNERS)
+SLICE_STAGE_FLOW := $(SLICE_SDC) $(COMMON_FLOW) flow/$(SLICE)/setup.tcl flow/common/reports.tcl
+# the shift constraints time the apb and scan ports against the phases
+SLICE_SHIFT_SDC ?= constraints/$(SLICE)_shift.sdc
+$(SLICE_OUT)/6_cts.odb: $(call stamp,$(SLICE_CTS_IN) flow/common/cts.tcl $(SLICE_STAGE_FLOW))
+	$(call run_layout,flow/common/cts.tcl,$(SLICE_OUT)/6_cts.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_CTS_IN) STAGE_OUT=$(SLICE_OUT)/6_cts $(SLICE_CORNERS))
+$(SLICE_OUT)/6_hold.odb: $(call stamp,$(SLICE_OUT)/6_cts.odb flow/common/hold.tcl $(SLICE_SHIFT_SDC) $(SLICE_STAGE_FLOW))
+	$(call run_layout,flow/common/hold.tcl,$(SLICE_OUT)/6_hold.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SHIFT_SDC) STAGE_IN=$(SLICE_OUT)/6_cts.odb STAGE_OUT=$(SLICE_OUT)/6_hold $(SLICE_TREE))
+$(SLICE_OUT)/7_groute.odb: $(call stamp,$(SLICE_OUT)/6_hold.odb flow/common/groute.tcl $(SLICE_STAGE_FLOW))
+	$(call run_layout,flow/common/groute.tcl,$(SLICE_OUT)/7_groute.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/6_hold.odb STAGE_OUT=$(SLICE_OUT)/7_groute $(SLICE_TREE))
+$(SLICE_OUT)/8_route.odb: $(call stamp,$(SLICE_OUT)/7_groute.odb flow/common/droute.tcl $(SLICE_STAGE_FLOW))
+	$(call run_layout,flow/common/droute.tcl,$(SLICE_OUT)/8_route.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/7_groute.odb STAGE_OUT=$(SLICE_OUT)/8_route \
+	  STAGE_GUIDES=$(SLICE_OUT)/7_groute.guide $(SLICE_TREE))
+$(SLICE_OUT)/final.odb: $(call stamp,$(SLICE_OUT)/8_route.odb flow/common/final.tcl $(SLICE_STAGE_FLOW))
+	$(call run_layout,flow/common/final.tcl,$(SLICE_OUT)/final.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/8_route.odb STAGE_OUT=$(SLICE_OUT)/final $(SLICE_TREE))
+
+# GDS: the final DEF with the kit's cell layouts, cells kept as instances
+$(SLICE_OUT)/final.gds: $(call stamp,$(SLICE_OUT)/final.odb flow/common/def2gds.py)
+	klayout -zz -rd layout_def=$(SLICE_OUT)/final.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/common/def2gds.py \
+	  > $(SLICE_OUT)/final.gds.log 2>&1 || (tail -20 $(SLICE_OUT)/final.gds.log; exit 1)
+
+# timing of a stage in one mode at SS and FF: slice_timing STAGE MODE ESTIMATE
+define slice_timing
+$(SLICE_OUT)/$(1).$(2).timing.txt: $(call stamp,$(SLICE_OUT)/$(1).odb constraints/$(SLICE)_$(2).sdc flow/common/timing.tcl)
+	$$(call run_layout,flow/common/timing.tcl,$(SLICE_OUT)/$(1).$(2).log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=constraints/$(SLICE)_$(2).sdc STAGE_IN=$(SLICE_OUT)/$(1).odb \
+	  STAGE_OUT=$(SLICE_OUT)/$(1).$(2) $(SLICE_TREE) $(3))
+endef
+$(foreach mode,func shift,$(eval $(call slice_timing,6_hold,$(mode),)))
+$(foreach mode,func shift,$(eval $(call slice_timing,7_groute,$(mode),TIMING_ROUTED=1 TIMING_GUIDES=$(SLICE_OUT)/7_groute.guide)))
+$(foreach mode,func shift,$(eval $(call slice_timing,final,$(mode),TIMING_EXTRACTED=1)))
+stage_timing = $(foreach mode,func shift,$(SLICE_OUT)/$(1).$(mode).timing.txt)
+
+.PHONY: slice-cts slice-route slice-final
+slice-cts: $(SLICE_OUT)/6_hold.odb $(call stage_timing,6_hold)
+slice-route: $(SLICE_OUT)/8_route.odb $(call stage_timing,7_groute)
+slice-final: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.gds $(call stage_timing,final)
+
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images slice-abstract
 slice-abstract: $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib $(SLICE_ABSTRACT)_ff.lib $(SLICE_ABSTRACT)_tt.lib
 slice-synth: $(SLICE_OUT)/synth/netlist.v
@@ -114,7 +166,9 @@ runs/slice_placement.png: $(call stamp,$(SLICE_OUT)/4_place.odb flow/common/imag
 	$(call image,$(SLICE_OUT)/4_place.def,$@,560)
 runs/slice_congestion.png: $(call stamp,$(SLICE_OUT)/5_groute.odb flow/common/congestion_map.py)
 	python3 flow/common/congestion_map.py $(SLICE_OUT)/5_groute.congestion.rpt $(SLICE_OUT)/5_groute.def $@
-slice-images: runs/slice_floorplan.png runs/slice_placement.png runs/slice_congestion.png
+runs/slice_routed.png: $(call stamp,$(SLICE_OUT)/final.odb flow/common/image.tcl)
+	IMAGE_WIRES=1 $(call image,$(SLICE_OUT)/final.def,$@,560,M2 M3 M4 M5 M6)
+slice-images: runs/slice_floorplan.png runs/slice_placement.png runs/slice_congestion.png runs/slice_routed.png
 
 # spine
 SPINE_FILES ?= rtl/$(SPINE).f
@@ -138,6 +192,21 @@ gating-check-selftest:
 	patch -s -d $(BUILD)/sim/short_drain -p1 < tests/cases/gating/short_drain.patch
 	cd $(BUILD)/sim/short_drain && ! ($(call run_sim,rtl/$(SPINE).f,tb/gating_check_tb.sv,gating_check_tb,gating_check.log))
 	grep -q 'GATING FAIL' $(BUILD)/sim/short_drain/gating_check.log
+
+# no control output of the spine is unknown after reset, in a four-state simulation
+.PHONY: four-state-check
+four-state-check:
+	$(call run_sim,rtl/$(SPINE).f,tb/four_state_tb.sv,four_state_tb,$(BUILD)/sim/four_state.log)
+	tail -n 1 $(BUILD)/sim/four_state.log | grep -qx 'FOUR-STATE PASS'
+
+# the check must fail on a copy of the RTL whose clear requests have no reset
+.PHONY: four-state-check-selftest
+four-state-check-selftest:
+	rm -rf $(BUILD)/sim/clear_reset && mkdir -p $(BUILD)/sim/clear_reset
+	cp -r rtl tb $(BUILD)/sim/clear_reset/
+	patch -s -d $(BUILD)/sim/clear_reset -p1 < tests/cases/four_state/clear_reset.patch
+	cd $(BUILD)/sim/clear_reset && ! ($(call run_sim,rtl/$(SPINE).f,tb/four_state_tb.sv,four_state_tb,four_state.log))
+	grep -q 'FOUR-STATE FAIL' $(BUILD)/sim/clear_reset/four_state.log
 
 # continuous integration
 $(SLICE_OUT)/equiv/verdict.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_OUT)/synth/reference.v tools/tools.mk)

@@ -7,7 +7,7 @@ pins below the notch, and every one of these lanes crosses the slice. The outlin
 is therefore derived from the pin arithmetic of each edge as much as from the cell
 area, and the crossbar is laid out in bit columns that follow the pin order.
 
-Figures on this page come from the run recorded in ``runs/flow_slice_first_place.rst``
+Figures on this page come from the routed slice recorded in ``runs/slice_cts_route.rst``
 unless another run is named.
 
 Slice outline
@@ -30,13 +30,13 @@ to whole rows and to a 0.576 um grid, the common multiple of the M3 to M7 pitche
 =================================  ===================================
 Quantity                           Value
 =================================  ===================================
-cell area of the netlist           2,557.3 um2
-core at 50%, without the notch     5,114.6 um2
-box                                106.61 x 53.31 um
-room over need on both edges, *k*  1.006
-die                                107.712 x 54.540 um
-notch                              28.224 x 20.520 um, 9.9% of the box
-starting utilization               49.7% of the notched core
+cell area of the netlist           2,632.9 um2
+core at 50%, without the notch     5,265.8 um2
+box                                108.17 x 54.09 um
+room over need on both edges, *k*  1.021
+die                                109.440 x 55.350 um
+notch                              28.224 x 21.060 um, 10.1% of the core
+starting utilization               50.0% of the notched core
 =================================  ===================================
 
 The notch is a placement blockage and a routing keep-out on M1 to M6, and the rows
@@ -64,8 +64,8 @@ east         M4, M6  189
 
 The bus edges therefore need 1,848 / 23.87 = 77.41 um and the tile edge
 576 / 18.23 = 31.60 um, each with 0.5 um of margin at both ends, 78.41 and 32.60 um.
-The outline gives them 79.49 and 34.02 um. The pins are spread evenly over that
-room.
+The outline of the routed slice (``runs/slice_cts_route.rst``) gives them 81.22 and
+34.29 um, and the pins are spread evenly over that room.
 
 Both bus edges are bit-major: for each bit, with the valid bit as bit 32, the 56
 lanes lie side by side in lane order, each lane on the next free place of M3 or M5.
@@ -105,6 +105,11 @@ straps stop 3.24 um from the west edge, so the tile-edge band and its buffers ke
 every M6 track, and the supply pins of M6 are the straps themselves, which the top
 joins from M7. The grid does not enter the notch.
 
+The rails reach the M5 straps through a stack of vias at every rail, 0.27 um apart
+along each strap. The stacks are built on the M3 and M4 track grid. Off the grid, the
+pad of each stack closed about two M4 tracks, and the horizontal wiring overflowed
+along every strap (``runs/slice_groute_vias.rst``).
+
 Placement
 ---------
 
@@ -129,9 +134,59 @@ columns. Both limits are removed before legalization. In the run recorded in
 ``runs/slice_place_density.rst`` they took the worst setup slack at global routing
 from -50.4 to +63.6 ps and the overflowed gcell edges from 112 to 61.
 
-The ring registers stay at the bottom of their columns, next to their ``ring_in``
-buffers. Anywhere higher, the wire from the buffer and the wire back down to the
-multiplexers each take a vertical track, and the columns have none to spare.
+A ring register is best at the bottom of its column, next to its ``ring_in``
+buffer. Anywhere higher, the wire from the buffer and the wire back down to the
+multiplexers each take a vertical track, and the columns have few to spare. Placement
+keeps about half of them within 10 um of the bottom edge. The multiplexers of bits 0
+and 1, and about a hundred of their ring registers, lie partly in the tile-side area,
+and their ``ring_out`` wires climb along the notch's east edge.
+
+Global routing
+--------------
+
+Each bit column holds 64 vertical lanes up to its highest multiplexer and 56 up to
+the top edge, which fill about 64% of its M3 and M5 tracks before any local wire,
+while the horizontal layers stay below 60% of theirs. Global routing therefore keeps
+0.20 of M3 and 0.15 of M5 back for the detailed router, and 0.25 of M2, M4 and M6,
+where the cell pins are reached. The straight lanes need little of the router's
+reserve. Global routing then leaves three edges over their adjusted capacity, all in
+the gcells that the notch's east edge cuts, and detailed routing ends clean.
+
+Clock tree
+----------
+
+``xclk`` enters on the east edge and drives the four group clock muxes
+(``u_clocking.u_group_mux_0`` to ``3``) through one buffer. Each mux output feeds the
+clock gates of its shift group and the control registers of group 0, and the tree is
+built below the muxes and the 103 gates. The shift phases reach the same muxes, and
+``pclk`` and ``shift_clk0`` the mux ``u_pclk_mux`` of the 59 APB registers. The tree
+uses ``BUFx12`` cells, is estimated on M5 and routed on M4 to M6, and is balanced to
+a skew of 20 ps with a slew of 60 ps at the registers at SS.
+
+=========  ======  ==================  =========  =======
+Clock      Sinks   Latency at SS       Tree skew  Buffers
+=========  ======  ==================  =========  =======
+``xclk``   2,622   248.1 to 268.6 ps   20.5 ps    248
+``pclk``   59      147.0 to 147.7 ps   0.7 ps     9
+=========  ======  ==================  =========  =======
+
+Once the tree stands, the constraints are read again, so that every port budget
+counts from the register nearest the mean clock arrival. Setup is repaired first,
+then hold at SS and FF together with ``scan_en`` free, so that shift and functional
+paths are both repaired, and then hold once more in the shift mode's own constraints,
+which time the APB and scan ports against the phases. The hold buffers take 3.7% of
+the cell area, against the limit of 8%.
+
+Routing and fill
+----------------
+
+Signals route on M2 to M6 and clocks on M4 to M6, and nothing of the slice is routed
+above M6. Detailed routing is followed by a repair of setup and hold on extracted
+wires, whose changed nets are routed again. After that, every gap in the rows is filled with ``FILLER``
+cells of the row's threshold, and the taps stay. Decap cells are not used, since
+laid beside finished wires they can break spacing rules. The GDS is the final DEF
+with the kit's cell layouts, written by KLayout with the platform's layer map and
+with every cell kept as an instance.
 
 Size
 ----

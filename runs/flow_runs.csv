@@ -14,3 +14,8 @@ spine_second_place_new_slice,placement,0.204,0.000,,,,2484.5
 spine_second_place_new_slice,global route,0.204,0.000,,569 gcell edges (608 tracks),,2484.5
 spine_nested_turns,placement,0.203,0.000,,,,2361.5
 spine_nested_turns,global route,0.202,0.000,,138 gcell edges (139 tracks),,2361.5
+slice_groute_vias,global route,0.056,0.000,,3 gcell edges (3 tracks),,3282.0
+slice_cts_route,clock tree,0.022,0.000,0.006,,,3461.0
+slice_cts_route,global route,0.019,0.000,0.008,3 gcell edges (3 tracks),,3507.0
+slice_cts_route,detailed route,0.027,0.000,0.008,,0,3507.0
+slice_signoff_first,sign-off,0.032,0.000,0.008,,0,3484.4

@@ -4,6 +4,11 @@ source $block_dir/setup.tcl
 load_stage
 
 set_global_routing_layer_adjustment $signal_layers 0.25
+if {[info exists routing_adjustments]} {
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
@@ -13,6 +18,9 @@ estimate_parasitics -global_routing
 # cells keep their old routes.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
+if {[info exists ::env(TREE_BUILT)]} {
+  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

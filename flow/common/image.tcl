@@ -10,7 +10,9 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(IMAGE_DEF)
 
 gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/*" visible false
+if {![info exists ::env(IMAGE_WIRES)]} {
+  gui::set_display_controls "Nets/*" visible false
+}
 if {[info exists ::env(IMAGE_LAYERS)]} {
   gui::set_display_controls "Layers/*" visible false
   foreach layer $::env(IMAGE_LAYERS) {

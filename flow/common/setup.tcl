@@ -9,8 +9,20 @@ set corner_libs $::env(SS_LIBS)
 if {[info exists ::env(CORNER_LIBS)]} {
   set corner_libs $::env(CORNER_LIBS)
 }
-foreach lib $corner_libs {
-  read_liberty $lib
+
+# Hold is repaired at SS and FF together. Each corner has its own libraries and no
+# generated clock, so one session with both agrees with timing one corner at a time.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
 }
 
 # hardened blocks
@@ -32,10 +44,19 @@ proc flow_hook {name} {
   }
 }
 
+# Behind a clock tree the port budgets count from the mean arrival at the registers,
+# which the constraints find only when clock_tree_built is set before they are read.
 proc load_stage {} {
   read_db $::env(STAGE_IN)
+  if {[info exists ::env(TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(TREE_BUILT)]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $::layout_dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -16,7 +16,10 @@ add_pdn_stripe -grid slice -layer M6 -width $m6_width -spacing $m6_spacing -pitc
   -offset [expr {$m6_offset - $core_margin}]
 
 add_pdn_connect -grid slice -layers {M1 M2}
-add_pdn_connect -grid slice -layers {M2 M5}
+# The via stacks from the rails up to the M5 straps keep to the M3 and M4 tracks. Off the
+# grid their pads closed about four M4 tracks in every gcell along each strap, which
+# overflowed global routing where the tile traffic crosses the straps.
+add_pdn_connect -grid slice -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # The tile-edge band keeps its M6 tracks for pins and their buffers: a temporary

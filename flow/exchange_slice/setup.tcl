@@ -4,6 +4,11 @@ set design_top exchange_slice
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Global routing keeps less of M3 and M5 back for the detailed router than of the
+# horizontal layers. Half of the 1,848 ring lanes run straight up each of them
+# between pins and registers, while M2, M4 and M6 stayed below 60% of capacity.
+set routing_adjustments {M2 0.25 M3 0.20 M4 0.25 M5 0.15 M6 0.25}
+
 # The slow-corner sizes of repair keep to cells that scan and routing can use:
 # no plain flops (no scan twin), no sub-x1 cells that crowd M1 and M2 pins.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
@@ -16,3 +21,22 @@ set corner_width 12.0
 
 # flops left out of the scan chains
 set scan_plain_flops {*.u_sync_*.u_first *.u_sync_*.u_second}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_leaf_buffer BUFx4_ASAP7_75t_R
+set clock_max_skew 20
+set clock_max_slew 60
+
+# hold, repaired at SS and FF in one session
+set hold_margin 5
+
+# detailed routing, M1 to M6
+set route_bottom_layer M2
+set route_top_layer M6
+set route_time_limit 5400
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,18 @@
+set block_dir $::env(BLOCK_DIR)
+source $block_dir/../common/setup.tcl
+source $block_dir/setup.tcl
+load_stage
+
+read_guides $::env(STAGE_GUIDES)
+flow_hook droute
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc [file normalize $::env(STAGE_OUT).drc.rpt] -droute_time_limit $route_time_limit
+
+# Routing moves the clock tree and the long wires away from their estimates, so setup
+# and hold are repaired once more on extracted wires, and the changed nets routed again.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin $hold_margin \
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+
+save_stage
+check_antennas -report_file $::env(STAGE_OUT).antenna.txt
