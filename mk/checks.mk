@@ -64,7 +64,8 @@ CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
 CI_LANE_SLICE ?= ci-bench-slice
 CI_LANE_SPINE ?= ci-bench-spine
 CI_LANE_FLOW ?= $(CI_PLACE) $(CI_EQUIVALENCE) ci-early-slice ci-early-spine check-floorplan-slice \
-  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest
+  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest \
+  four-state-check four-state-check-selftest
 
 .PHONY: ci
 ci:
