@@ -74,7 +74,11 @@ set stack_closed [expr {1.0 / $row_height}]
 set turn_tracks_per_um [expr {$m2_share * $m2_free / $row_height
                               + $upper_share * (1.0 / [track_pitch M4] - $stack_closed)
                               + $upper_share * (1.0 / [track_pitch M6] - $stack_closed)}]
-set turn_height [snap_up [expr {$ring_lanes / $turn_tracks_per_um}] $row_height]
+# Other nets cross the centre line too, and a lane that changes layer there takes a
+# track on both layers: at the global route of the nested turns the centre line
+# carried 1,996 wires for 1,848 lanes.
+set crossing_overhead 1.08
+set turn_height [snap_up [expr {$crossing_overhead * $ring_lanes / $turn_tracks_per_um}] $row_height]
 
 # Each tile port gets a buffer between the die edge and the slice. The strip beside
 # a slice holds its tile buffers in the rows level with its tile pins at half fill,

@@ -39,7 +39,8 @@ add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 set m7_width 0.544
 set m7_spacing 0.576
 set m7_pitch 10.368
-add_pdn_stripe -grid spine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+set m7_offset 2.0
+add_pdn_stripe -grid spine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 set m8_width 1.6
 set m8_spacing 1.6
@@ -56,7 +57,10 @@ add_pdn_stripe -grid spine -layer M9 -width $m9_width -spacing $m9_spacing -pitc
 
 # Cut pitches keep the kit's spacing between the cuts of wide vias above M6.
 add_pdn_connect -grid spine -layers {M1 M2}
-add_pdn_connect -grid spine -layers {M2 M7}
+# The stacks from the rails up to M7 keep their pads on the M3 to M6 tracks. Off the
+# grid each pad closed two M4 or M6 tracks where it stood, and every turn wire must
+# pass the strap pairs near the centre line.
+add_pdn_connect -grid spine -layers {M2 M7} -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid spine -layers {M7 M8}
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
@@ -65,6 +69,32 @@ define_pdn_grid -macro -name slices -cells exchange_slice -voltage_domains CORE 
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# In the turns each whole rail is joined to every second M7 pair, and the next rail of
+# its net to the others. A stack, with the fill that the grid puts round its pads,
+# closed 7 to 13 tracks of its gcell on M3 to M6 where every turn wire must pass, so
+# half the gcells along each pair now stay open. A rail is fed every 20.7 um.
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} continue
+      } elseif {[$box getWireShapeType] ne "DRCFILL" || [[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
+        continue
+      }
+      set y [expr {[$box yCenter] / double($dbu)}]
+      if {$y >= $bottom_y - $row_halo_y && $y <= $column_top + $row_halo_y} continue
+      set pair [expr {int(round(([$box xCenter] / double($dbu) - $core_margin - $m7_offset) / $m7_pitch))}]
+      set rail [expr {int(round(($y - $core_margin) / $row_height)) / 2}]
+      if {($pair + $rail) % 2} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed rail vias left out in the turns, each rail joined to every second M7 pair"
 
 # Each bump feeds the M9 strap of its own net nearest its centre, which must lie
 # under its pad. Sign-off reads the bumps as these source points.

@@ -62,9 +62,11 @@ set top_ports [concat \
   [bus_range scan_in $slice_chains [expr {2 * $slice_chains - 1}]] \
   [bus_range scan_out $slice_chains [expr {2 * $slice_chains - 1}]]]
 
-# Pins take every second track of M3 and M5, spread over the middle of the edge at
-# half the density those tracks allow.
-set top_spread 2.0
+# Pins take every second track of M3 and M5 over about the width of the centre
+# channel, so that the channel's wires rise straight to them. Spread over twice that
+# width, the chain wires of the west column fanned out at the channel's mouth, across
+# the top turn's innermost lanes and their registers.
+set top_spread 1.0
 set top_per_um [expr {1.0 / (2 * [track_pitch M3]) + 1.0 / (2 * [track_pitch M5])}]
 set top_span [expr {$top_spread * [llength $top_ports] / $top_per_um}]
 set top_low [expr {$die_width / 2 - $top_span / 2}]

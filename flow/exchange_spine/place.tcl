@@ -14,6 +14,12 @@ source $block_dir/turns.tcl
 flow_hook place
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The gates beside the turn registers may be sized now, and legalizing keeps them there.
+foreach neighbour $turn_neighbours {
+  $neighbour setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -16,14 +16,27 @@ $(SPINE_OUT)/2_floorplan.odb: $(call stamp,$(SPINE_OUT)/synth/netlist.v $(SLICE_
 	$(call run_layout,$(SPINE_FLOW)/floorplan.tcl,$(SPINE_OUT)/2_floorplan.log,\
 	  $(SPINE_ENV) NETLIST=$(SPINE_OUT)/synth/netlist.v SLICE_DEF=$(SLICE_PLACED_DEF) STAGE_OUT=$(SPINE_OUT)/2_floorplan)
 
-SPINE_PLACE := $(addprefix $(SPINE_FLOW)/,place.tcl turns.tcl) flow/common/reports.tcl
-$(SPINE_OUT)/4_place.odb: $(call stamp,$(SPINE_OUT)/2_floorplan.odb $(SPINE_PLACE) $(SPINE_COMMON))
-	$(call run_layout,$(SPINE_FLOW)/place.tcl,$(SPINE_OUT)/4_place.log,\
-	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/2_floorplan.odb STAGE_OUT=$(SPINE_OUT)/4_place)
+# The turn registers are laid as scan flops, so the swap comes before placement.
+$(SPINE_OUT)/3_scan.odb: $(call stamp,$(SPINE_OUT)/2_floorplan.odb flow/common/scan_swap.tcl $(SPINE_COMMON))
+	$(call run_layout,flow/common/scan_swap.tcl,$(SPINE_OUT)/3_scan.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/2_floorplan.odb STAGE_OUT=$(SPINE_OUT)/3_scan)
 
-$(SPINE_OUT)/5_groute.odb: $(call stamp,$(SPINE_OUT)/4_place.odb flow/common/groute.tcl flow/common/reports.tcl $(SPINE_COMMON))
+SPINE_PLACE := $(addprefix $(SPINE_FLOW)/,place.tcl turns.tcl) flow/common/reports.tcl
+$(SPINE_OUT)/4_place.odb: $(call stamp,$(SPINE_OUT)/3_scan.odb $(SPINE_PLACE) $(SPINE_COMMON))
+	$(call run_layout,$(SPINE_FLOW)/place.tcl,$(SPINE_OUT)/4_place.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/3_scan.odb STAGE_OUT=$(SPINE_OUT)/4_place)
+
+$(SPINE_OUT)/4_stitch.odb: $(call stamp,$(SPINE_OUT)/4_place.odb flow/common/scan_stitch.tcl $(SPINE_COMMON))
+	$(call run_layout,flow/common/scan_stitch.tcl,$(SPINE_OUT)/4_stitch.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_place.odb STAGE_OUT=$(SPINE_OUT)/4_stitch)
+
+$(SPINE_OUT)/4_repair.odb: $(call stamp,$(SPINE_OUT)/4_stitch.odb $(SPINE_FLOW)/repair.tcl flow/common/reports.tcl $(SPINE_COMMON))
+	$(call run_layout,$(SPINE_FLOW)/repair.tcl,$(SPINE_OUT)/4_repair.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_stitch.odb STAGE_OUT=$(SPINE_OUT)/4_repair)
+
+$(SPINE_OUT)/5_groute.odb: $(call stamp,$(SPINE_OUT)/4_repair.odb flow/common/groute.tcl flow/common/reports.tcl $(SPINE_COMMON))
 	$(call run_layout,flow/common/groute.tcl,$(SPINE_OUT)/5_groute.log,\
-	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_place.odb STAGE_OUT=$(SPINE_OUT)/5_groute)
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_repair.odb STAGE_OUT=$(SPINE_OUT)/5_groute)
 
 # path groups of the top in the functional mode, on the placed and the routed estimate
 SPINE_FUNC_SDC ?= constraints/$(SPINE)_func.sdc
@@ -36,9 +49,11 @@ $(SPINE_OUT)/5_groute.paths.txt: $(call stamp,$(SPINE_OUT)/5_groute.odb $(SPINE_
 	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/5_groute.odb STAGE_OUT=$(SPINE_OUT)/5_groute \
 	  TIMING_GUIDES=$(SPINE_OUT)/5_groute.guide CONGESTION_REPORT=$(SPINE_OUT)/5_groute.congestion.rpt)
 
-.PHONY: spine-floorplan spine-place spine-groute spine-paths spine-images
+.PHONY: spine-floorplan spine-scan spine-place spine-stitch spine-groute spine-paths spine-images
 spine-floorplan: $(SPINE_OUT)/2_floorplan.odb
+spine-scan: $(SPINE_OUT)/3_scan.odb
 spine-place: $(SPINE_OUT)/4_place.odb
+spine-stitch: $(SPINE_OUT)/4_stitch.odb
 spine-groute: $(SPINE_OUT)/5_groute.odb
 spine-paths: $(SPINE_OUT)/4_place.paths.txt $(SPINE_OUT)/5_groute.paths.txt
 
