@@ -94,7 +94,7 @@ Spine chains
 
 The top joins chain *i* of the four slices of each column in ring order. Spine chains 0 to 51 run through slices 0 to 3 and chains 52 to 103 through slices 4 to 7, which makes 200 to 204 ``xclk`` flip-flops a chain and 108 on the two ``pclk`` chains. The turn banks have ``TURN_SCAN_CHAINS`` = 12 chains each, ports 104 to 127.
 
-A turn bank holds 1,854 scan flip-flops: 454 on phase 0 (with its six control registers), 504 on phase 1 (with the 56 valid bits) and 448 on each of phases 2 and 3. Ten chains would leave two phases with two chains each, 224 flip-flops long, longer than the slices' 204, so the turn chains would set the shift length of the spine. Twelve chains a bank, three a phase, keep every turn chain within 168. The top's three ``pclk`` registers (the APB reset register and the fan-out's reset and answer registers) belong to no chain port yet, and the top's stitching is not written.
+A turn bank holds 1,854 scan flip-flops: 454 on phase 0 (with its six control registers), 504 on phase 1 (with the 56 valid bits) and 448 on each of phases 2 and 3. Ten chains would leave two phases with two chains each, 224 flip-flops long, longer than the slices' 204, so the turn chains would set the shift length of the spine. Twelve chains a bank, three a phase, keep every turn chain within 168. The top's three ``pclk`` registers (the APB reset register and the fan-out's reset and answer registers) end spine chain 51, the west column's ``pclk`` chain, which becomes 111 flip-flops long. The turn banks are stitched after the top's placement by the same script as the slices, three chains a phase in each bank, 149 to 168 flip-flops long (run spine_scan_turns).
 
 Shift simulation
 ----------------
