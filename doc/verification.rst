@@ -123,3 +123,116 @@ Not verified yet
 * A scan shift simulation through the stitched spine, with the turn chains and the slices' chains joined. The slice-level run exists (scan.rst).
 * The slice bench's ``shift`` run on a netlist: it models functional loading in shift and does not apply once the scan multiplexers are in place.
 * The gating check with a lane disabled in the exchange window, which would catch mutant 94 at the spine.
+
+Targets measured by the project
+-------------------------------
+
+The sign-off command judges slack at each level, port budgets, IR drop, DRC and LVS. Three targets of the requirements are not among its checks, the hold buffers, the SLVT share and the placed size, and neither is timing across the slice boundaries with the slices in place. ``scripts/check_targets`` and ``scripts/flat_timing.tcl`` measure them.
+
+Hold buffers, SLVT and size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-targets`` reads the slice's final DEF (or that of its last stage) and the spine's latest DEF, each with the cell and area reports that the flow writes beside it, and the kit's cell LEFs for the sizes. It prints one PASS or FAIL line for each item with its figure, and exits with 1 on a miss and with 2 on an input that it cannot read.
+
+==============  ==============================================================  ==============
+Item            Measured                                                        Limit
+==============  ==============================================================  ==============
+hold buffers    area of the cells that hold repair inserted, over the cell      under 8%
+                area, for each level and for all levels with eight slices
+SLVT            cells of the SLVT threshold (masters ending in ``_SL``) over    at most 28%
+                all cells, for each level and for all levels
+placed cells    eight times the slice's cells plus the spine's own cells        204,000 within
+                                                                                10%
+==============  ==============================================================  ==============
+
+Hold repair names every buffer or delay cell that it inserts ``hold`` and a number, in every stage where it runs. In the slice these are the clock tree stage, which repairs with ``scan_en`` free so that functional and shift paths are repaired together, the stage in the shift constraints, global routing and the repair after detailed routing. In the spine they are the stages in the shift and in the functional constraints and those after them. Cells inserted for either mode therefore count. Setup repair (``rebuffer``), the port buffers (``input``, ``output``) and the clock tree (``clkbuf``) use names of their own.
+
+Cells are the placed standard cells without taps, end caps, fill and decap, and at the spine without the slice instances. The cell area includes taps and end caps, as the flow's design area does, so that the two can be compared. Each DEF is held to its reports: the number of components and the total area must match the cell report, and the area without fill must match the design area. A mismatch, a master without a LEF, a cell that is not placed, a missing report or a DEF cut short makes the run fail as unreadable.
+
+The requirements give the size as about 204,000 cells, which the check reads as 183,600 to 224,400 cells (10%). The tile count, which the requirements name as the main lever on size, moves the total in steps of about 48,000 cells near eight tiles (218,600 at eight and near 170,000 at seven in the floorplan chapter), nearly a quarter of the target. A band much narrower than half a step could leave every allowed tile count outside it, and a band of 10% still catches growth of the kind that repair buffers bring when timing is missed.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing MODE=func CORNER=ss`` times the whole spine with every slice copy in place, in OpenSTA (``sta``), for one mode (``func``, ``capture`` or ``shift``) and one corner (``ss`` or ``ff``) a session. It links the spine's netlist with the slice's netlist under ``u_slice_0`` to ``u_slice_7``, reads the spine's parasitics and those of the slice once for each copy (``read_spef -path``), and reads ``constraints/exchange_spine_MODE.sdc``.
+
+Each level is read from its whole sign-off run (``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` under ``build/signoff_full/exchange_slice`` and ``build/signoff_full/exchange_spine``). Until the spine has such a run, its latest layout stage is read, with parasitics estimated from its placement by ``scripts/top_parasitics.tcl``, and the output says so. ``FLAT_SLICE_NETLIST`` and ``FLAT_SLICE_SPEF`` name another slice.
+
+The run differs from a sign-off session of one level in these points:
+
+* Once the spine has a clock tree (from stage ``6_cts`` on) every clock is propagated, as in sign-off. Before that, the spine's clock nets are single unbuffered nets whose delays mean nothing, so every clock stays ideal at both levels. That assumes the spine's tree will be balanced to the slices' insertion delay.
+* The spine's port budgets count from the mean clock arrival over every register of the spine, the slices' included.
+* The kit's clock gates pass the clock only under a condition on ENA and SE, which the timer evaluates under case analysis. With ``scan_en`` held high in shift, every register behind a gate is then left unclocked (4,936 unconstrained endpoints in the slice alone). The run therefore reads copies of the sequential libraries without that condition, made under ``build/targets/liberty``. With them the slice alone gives the worst hold slack in shift at SS that sign-off gives, +10.1 ps.
+* The slice's crossings between ``pclk`` and ``xclk`` are bounded in its own constraints and judged by its sign-off. The flat run does not read those constraints, and leaves the first stages of the slices' synchronizers untimed.
+
+The run prints the worst setup and hold slack of the whole spine and, for each group of paths across the slice boundaries, the worst setup and hold slack, the endpoints and the failing ones. The group names are those of the spine's own path report (``flow/exchange_spine/paths.tcl``), and in ``func`` at SS the setup slack of each group is listed against that report of the same stage where it exists. A group that no timed path crosses in the mode shows ``none``.
+
+=================================  ====================================================
+Group                              Paths
+=================================  ====================================================
+ring hops between stacked slices   through ``ring_in`` of slices 1, 2, 3, 5, 6 and 7
+scan hops between stacked slices   through ``scan_in`` of the same slices
+slice 3 to top turn                through ``ring_out`` of slice 3
+top turn to slice 4                through ``ring_in`` of slice 4
+slice 7 to bottom turn             through ``ring_out`` of slice 7
+bottom turn to slice 0             through ``ring_in`` of slice 0
+tile inputs to the slices          from ``tile_tx_*`` and ``tile_rx_sel``
+slices to tile outputs             to ``tile_rx_data`` and ``tile_rx_valid``
+exchange_en port                   from the ``exchange_en`` port
+exchange_en distribution           through ``exchange_en`` of every slice
+xrst_n and presetn distribution    through ``xrst_n`` and ``presetn`` of every slice
+=================================  ====================================================
+
+It exits with 0 when no path across the boundaries fails, with 1 when one fails or when a port of the slice netlist differs in width from the spine's instances of it (its bits are then joined out of order), and with 2 when an input is missing. It writes ``build/targets/flat/MODE_CORNER.txt`` (the printed lines), ``.paths.txt`` (the worst path of each group in full), ``.read.txt`` (the timer's messages while reading) and ``.check_setup.txt``.
+
+Failing cases
+~~~~~~~~~~~~~
+
+==================================  ======================================================================
+Target                              Failing cases
+==================================  ======================================================================
+``make check-targets-selftest``     ``tests/cases/targets/make_cases.py``: a slice and spine that meet every
+                                    target, one at exactly 28% SLVT, and copies with hold buffers at 8.1%,
+                                    SLVT at 28.01%, 228,000 and 180,000 cells, and six that cannot be read
+``make flat-timing-selftest``       ``tests/cases/targets/make_flat_cases.py``: a spine of one register a
+                                    slice that passes, the same with a hop of 40 buffers, with a slice
+                                    port of another width and without the slice's parasitics
+==================================  ======================================================================
+
+Each passes only when the good cases pass and every bad case fails on its own item.
+
+Results
+~~~~~~~
+
+The figures below come from the routed slice (``final``) and the spine after its clock tree, hold repair and global routing (``7_hold``). Both layouts were copied aside for the runs, since the flow was rebuilding them at the time. The slice's sign-off run predates its netlist of 52 chains, whose ports the spine uses, so for the flat runs the slice's parasitics were extracted from its final DEF with the platform's rules. The spine's parasitics are estimated from its placement.
+
+=============  ==============  ==============  ==========================
+Item           Slice           Spine           All levels
+=============  ==============  ==============  ==========================
+hold buffers   4.18%           3.83%           4.15%
+SLVT           0.26%           1.87%           0.40%
+placed cells   26,898          20,407          235,591, 15.5% above
+=============  ==============  ==============  ==========================
+
+The size misses its band. On the spine's layout before this one (``7_groute``) its hold buffers took 8.90% of its own cell area and missed the limit there.
+
+Worst slack in ps of the flat runs:
+
+================================  ==========  ==========
+Paths                             func SS     shift FF
+================================  ==========  ==========
+setup, whole spine                -38.7       +351.5
+hold, whole spine                 -207.1      -169.4
+ring hops, hold                   +84.4       +19.8
+slice 3 to top turn, setup        +121.5      +9,519.6
+top turn to slice 4, hold         -207.1      -169.3
+bottom turn to slice 0, hold      -173.8      -169.4
+tile inputs, hold                 -89.1       -57.8
+exchange_en port, setup           -20.1       +1,895.2
+exchange_en distribution, hold    -104.2      -116.6
+xrst_n distribution, hold         -93.8       -116.1
+================================  ==========  ==========
+
+The spine was laid out against timing views of the slice written from its placed layout, before its clock tree, so the spine's tree and hold repair do not see the slice's insertion delay. The spine's tree balances the slices' ``xclk`` pins against its own registers, and the slices' registers lie a whole slice tree further. On the worst hold path at SS, with the derates of a hold check, the clock reaches the top turn register at 660 ps, slice 4's ``xclk`` pin at about 770 ps and the ring register in slice 4 at 1,057 ps. Every mode therefore misses hold from the turns into slices 4 and 0 (1,456 and 1,273 of 1,848 endpoints in ``func`` at SS), from the tile inputs and on the ``exchange_en`` and ``xrst_n`` distribution, while the paths from slices 3 and 7 into the turns keep +121.5 ps of setup. The setup miss at the ``exchange_en`` port has the same cause, since its budget counts from the mean arrival over all registers and the port register is clocked early. The worst setup of the whole spine, -38.7 ps, is at the spine's ``scan_out[78]``, fed from slice 7 and timed in ``func``. On the ``7_groute`` layout all six modes and corners showed the same misses, ``capture`` within 1 ps of ``func``, and at FF one ring hop from slice 0 to slice 1 missed hold by 1.5 ps, because the spine's tree reached slice 1's clock pin about 80 ps after slice 0's.
+
+Not run yet: the flat timing of a routed and extracted spine, and a comparison with the spine's own sign-off timing, neither of which exists.
