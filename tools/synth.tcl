@@ -50,4 +50,3 @@ report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
 write_netlist $out/netlist.v
-write_reference -findings $out/reference.findings $out/reference.v

@@ -37,6 +37,10 @@ SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.4
 SYNTH_CACHE ?= $(BUILD)/cache/liberty
 
+# The stitched chains drive scan_out, which the RTL ties low, so these outputs are left
+# out of the equivalence reference and out of the copy of the netlist under proof.
+EQUIV_REMOVED_PORTS ?= scan_out
+
 # run_synth TOP FILELIST SDC OUT BLACKBOXES
 define run_synth
 mkdir -p $(4) $(SYNTH_CACHE)
@@ -44,6 +48,9 @@ SYNTH_TOP=$(1) SYNTH_FILELIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_BLACKBOX=
 SYNTH_LIBS="$(SS_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 SYNTH_THREADS=$(THREADS) SYNTH_CACHE=$(SYNTH_CACHE) \
 $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; exit 1)
+$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(5)) \
+  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(4)/reference.findings -o $(4)/reference.v \
+  $$(sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(2)) > $(4)/reference.log 2>&1 || (tail -30 $(4)/reference.log; exit 1)
 endef
 
 # layout: run_layout SCRIPT LOG ENVIRONMENT
@@ -63,7 +70,9 @@ EQUIV_WALL_S ?= 900
 define run_equiv
 rm -rf $(4) && mkdir -p $(4)/in
 cp $(2)/reference.v $(4)/in/reference.v
-cp $(3) $(4)/in/netlist.v
+sed $(foreach port,$(EQUIV_REMOVED_PORTS),-e '/^ *$(port),$$/d' -e 's/^ output \(.*\)\b$(port);$$/ wire \1$(port);/') \
+  $(3) > $(4)/in/netlist.v
+for port in $(EQUIV_REMOVED_PORTS); do ! grep -qE "^ *output .*\b$$port;" $(4)/in/netlist.v || exit 1; done
 cp -r $(2)/stages $(4)/in/stages
 touch $(4)/in/reference.v.boxes
 if [ -f $(2)/reference.v.boxes ]; then cp $(2)/reference.v.boxes $(4)/in/; fi
