@@ -17,14 +17,17 @@ help:
 	@echo "make slice-floorplan   outline, notch, pins, taps and power grid of the slice"
 	@echo "make slice-scan        swap the slice's flops for scan flops"
 	@echo "make slice-place       port-buffer strips, placement, repair and legalization"
+	@echo "make slice-stitch      scan chains of the placed slice, stitched by location"
 	@echo "make slice-groute      global route of the placed slice, congestion and timing"
 	@echo "make slice-timing      functional-mode timing of the routed estimate"
 	@echo "make slice-cts         clock tree, setup and hold repair at SS and FF"
 	@echo "make slice-route       global and detailed routing of the slice, M1 to M6"
 	@echo "make slice-final       fill, final DEF, database, netlist and GDS of the slice"
+	@echo "make slice-drop        static drop estimate of the routed slice at TT"
 	@echo "make slice-images      pictures of the slice under runs/"
 	@echo "make slice-abstract    LEF and SS, TT and FF timing views of the slice for the spine"
 	@echo "make spine-synth       synthesize exchange_spine with the slice as a black box"
+	@echo "make scan-shift-check  shift simulation through every chain of the stitched slice"
 	@echo "make gating-check      gated clocks stay quiet in the compute phase"
 	@echo "make four-state-check  no control output is unknown after reset"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
@@ -80,15 +83,14 @@ $(SLICE_OUT)/5_groute.func.timing.txt: $(call stamp,$(SLICE_OUT)/5_groute.odb $(
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_FUNC_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
 	  STAGE_OUT=$(SLICE_OUT)/5_groute.func TIMING_ROUTED=1 TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide)
 
-# abstract for the spine: LEF and one timing view a corner, from the routed estimate
-# and the constraints without input drivers
+# abstract for the spine: LEF and one timing view a corner, from the routed slice
+# with extracted wires and the constraints without input drivers
 SLICE_VIEWS_SDC ?= constraints/$(SLICE)_views.sdc
 SLICE_ABSTRACT := $(SLICE_OUT)/abstract/$(SLICE)
-SLICE_ABSTRACT_INPUTS := $(SLICE_OUT)/5_groute.odb $(SLICE_VIEWS_SDC) flow/common/abstract.tcl flow/common/setup.tcl
+SLICE_ABSTRACT_INPUTS := $(SLICE_OUT)/final.odb $(SLICE_VIEWS_SDC) flow/common/abstract.tcl flow/common/setup.tcl
 abstract_session = $(call run_layout,flow/common/abstract.tcl,$(SLICE_ABSTRACT)_$(1).log,\
-	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_VIEWS_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
-	  TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_CORNER=$(1) \
-	  CORNER_LIBS="$(2)" $(3))
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_VIEWS_SDC) STAGE_IN=$(SLICE_OUT)/final.odb TREE_BUILT=1 \
+	  ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_CORNER=$(1) CORNER_LIBS="$(2)" $(3))
 $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib &: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 	$(call abstract_session,ss,$(SS_LIBS),ABSTRACT_LEF=1)
 $(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
@@ -96,9 +98,11 @@ $(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 $(SLICE_ABSTRACT)_tt.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 	$(call abstract_session,tt,$(TT_LIBS),)
 
+# scan stitching, after placement
+include mk/scan.mk
+
 # clock tree, routing and the final layout
-# A scan stitching stage slots in by naming its database as SLICE_CTS_IN.
-SLICE_CTS_IN ?= $(SLICE_OUT)/4_place.odb
+SLICE_CTS_IN := $(SLICE_OUT)/4_stitch.odb
 SLICE_CORNERS := CORNERS="ss ff"
 SLICE_TREE := TREE_BUILT=1 $(SLICE_CORNERS)
 SLICE_STAGE_FLOW := $(SLICE_SDC) $(COMMON_FLOW) flow/$(SLICE)/setup.tcl flow/common/reports.tcl
@@ -127,6 +131,12 @@ $(SLICE_OUT)/final.gds: $(call stamp,$(SLICE_OUT)/final.odb flow/common/def2gds.
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/common/def2gds.py \
 	  > $(SLICE_OUT)/final.gds.log 2>&1 || (tail -20 $(SLICE_OUT)/final.gds.log; exit 1)
 
+# static drop estimate of the routed slice at the typical corner
+$(SLICE_OUT)/final.drop.txt: $(call stamp,$(SLICE_OUT)/final.odb $(SLICE_FUNC_SDC) flow/common/drop.tcl flow/$(SLICE)/setup.tcl)
+	$(call run_layout,flow/common/drop.tcl,$(SLICE_OUT)/final.drop.log,\
+	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_FUNC_SDC) STAGE_IN=$(SLICE_OUT)/final.odb STAGE_OUT=$(SLICE_OUT)/final.drop \
+	  TREE_BUILT=1 CORNER_LIBS="$(TT_LIBS)")
+
 # timing of a stage in one mode at SS and FF: slice_timing STAGE MODE ESTIMATE
 define slice_timing
 $(SLICE_OUT)/$(1).$(2).timing.txt: $(call stamp,$(SLICE_OUT)/$(1).odb constraints/$(SLICE)_$(2).sdc flow/common/timing.tcl)
@@ -139,10 +149,11 @@ $(foreach mode,func shift,$(eval $(call slice_timing,7_groute,$(mode),TIMING_ROU
 $(foreach mode,func shift,$(eval $(call slice_timing,final,$(mode),TIMING_EXTRACTED=1)))
 stage_timing = $(foreach mode,func shift,$(SLICE_OUT)/$(1).$(mode).timing.txt)
 
-.PHONY: slice-cts slice-route slice-final
+.PHONY: slice-cts slice-route slice-final slice-drop
 slice-cts: $(SLICE_OUT)/6_hold.odb $(call stage_timing,6_hold)
 slice-route: $(SLICE_OUT)/8_route.odb $(call stage_timing,7_groute)
 slice-final: $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.gds $(call stage_timing,final)
+slice-drop: $(SLICE_OUT)/final.drop.txt
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-groute slice-timing slice-images slice-abstract
 slice-abstract: $(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib $(SLICE_ABSTRACT)_ff.lib $(SLICE_ABSTRACT)_tt.lib
@@ -209,8 +220,8 @@ four-state-check-selftest:
 	grep -q 'FOUR-STATE FAIL' $(BUILD)/sim/clear_reset/four_state.log
 
 # continuous integration
-$(SLICE_OUT)/equiv/verdict.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_OUT)/synth/reference.v tools/tools.mk)
-	$(call run_equiv,$(SLICE),$(SLICE_OUT)/synth,$(SLICE_OUT)/4_place.v,$(SLICE_OUT)/equiv,xclk pclk shift_clk0 shift_clk1 shift_clk2 shift_clk3)
+$(SLICE_OUT)/equiv/verdict.txt: $(call stamp,$(SLICE_OUT)/4_stitch.odb $(SLICE_OUT)/synth/reference.v tools/tools.mk)
+	$(call run_equiv,$(SLICE),$(SLICE_OUT)/synth,$(SLICE_OUT)/4_stitch.v,$(SLICE_OUT)/equiv,xclk pclk shift_clk0 shift_clk1 shift_clk2 shift_clk3)
 
 .PHONY: ci-flow
 ci-flow: THREADS := 8
@@ -225,3 +236,6 @@ include mk/checks.mk
 
 # spine layout
 include flow/exchange_spine/spine.mk
+
+# own target checks and flat timing
+include mk/targets.mk

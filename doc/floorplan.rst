@@ -7,7 +7,7 @@ pins below the notch, and every one of these lanes crosses the slice. The outlin
 is therefore derived from the pin arithmetic of each edge as much as from the cell
 area, and the crossbar is laid out in bit columns that follow the pin order.
 
-Figures on this page come from the routed slice recorded in ``runs/slice_cts_route.rst``
+Figures on this page come from the routed slice recorded in ``runs/slice_power_grid.rst``
 unless another run is named.
 
 Slice outline
@@ -30,13 +30,13 @@ to whole rows and to a 0.576 um grid, the common multiple of the M3 to M7 pitche
 =================================  ===================================
 Quantity                           Value
 =================================  ===================================
-cell area of the netlist           2,632.9 um2
-core at 50%, without the notch     5,265.8 um2
-box                                108.17 x 54.09 um
-room over need on both edges, *k*  1.021
+cell area of the netlist           2,627.0 um2
+core at 50%, without the notch     5,254.0 um2
+box                                108.05 x 54.03 um
+room over need on both edges, *k*  1.005
 die                                109.440 x 55.350 um
-notch                              28.224 x 21.060 um, 10.1% of the core
-starting utilization               50.0% of the notched core
+notch                              27.648 x 21.330 um, 10.0% of the core
+starting utilization               49.4% of the notched core
 =================================  ===================================
 
 The notch is a placement blockage and a routing keep-out on M1 to M6, and the rows
@@ -47,25 +47,27 @@ Pin arithmetic
 --------------
 
 Pins sit on every second track of their layer. On the bus edges an M5 strap pair,
-0.432 um with a track of clearance on each side, closes 4.2% of the M5 places at
-its pitch of 10.368 um.
+0.432 um with a track of clearance on each side, closes 9.4% of the M5 places at
+the grid's largest pitch of 4.608 um.
 
 ===========  ======  ===========  =========  ===========  ====
 Edge         Layer   Track pitch  Pin pitch  Pins per um  Pins
 ===========  ======  ===========  =========  ===========  ====
 bottom, top  M3      0.036 um     0.072 um   13.89
-bottom, top  M5      0.048 um     0.096 um   9.98
-bottom, top  both    23.87        1,848
+bottom, top  M5      0.048 um     0.096 um   9.44
+bottom, top  both    23.33        1,848
 west         M4      0.048 um     0.096 um   10.42
 west         M6      0.064 um     0.128 um   7.81
 west         both    18.23        576
-east         M4, M6  189
+east         M4, M6  193
 ===========  ======  ===========  =========  ===========  ====
 
-The bus edges therefore need 1,848 / 23.87 = 77.41 um and the tile edge
-576 / 18.23 = 31.60 um, each with 0.5 um of margin at both ends, 78.41 and 32.60 um.
-The outline of the routed slice (``runs/slice_cts_route.rst``) gives them 81.22 and
-34.29 um, and the pins are spread evenly over that room.
+The bus edges therefore need 1,848 / 23.33 = 79.21 um and the tile edge
+576 / 18.23 = 31.60 um, each with 0.5 um of margin at both ends, 80.21 and 32.60 um.
+The outline gives them 81.79 and 34.02 um, and the pins are spread evenly over that
+room. The M5 pairs, more than twice as dense as in the first routed slice, take
+1.8 um more of each bus edge, so the notch is 0.576 um narrower and 0.27 um taller
+than there (28.224 by 21.060 um), and the die is unchanged.
 
 Both bus edges are bit-major: for each bit, with the valid bit as bit 32, the 56
 lanes lie side by side in lane order, each lane on the next free place of M3 or M5.
@@ -92,15 +94,56 @@ therefore leaves every edge in pin order.
 Power grid
 ----------
 
-======  ========================  ========  ========  =========
+======  ========================  ========  ========  ====================
 Layer   Use                       Width     Spacing   Pitch
-======  ========================  ========  ========  =========
+======  ========================  ========  ========  ====================
 M1, M2  rails                     0.018 um  0.54 um
-M5      VDD and VSS strap pairs   0.120 um  0.072 um  10.368 um
-M6      strap pairs, supply pins  0.288 um  0.096 um  5.4 um
-======  ========================  ========  ========  =========
+M5      VDD and VSS strap pairs   0.120 um  0.072 um  4.541 um, 24 pairs
+M6      strap pairs, supply pins  0.288 um  0.096 um  5.103 um, 11 pairs
+======  ========================  ========  ========  ====================
 
-The M5 pairs are few and narrow because the ring needs the vertical tracks. The M6
+The slice is fed at its M6 supply pins, so its drop is what the current loses
+between a cell and the nearest M6 strap: along the M1 and M2 rails to an M5 pair,
+through the stack of vias at that crossing, and up the M5 strap. The grid is sized
+from the drop maps of sign-off's ``ir`` check (``runs/slice_power_grid.rst``). The
+first whole sign-off read 1.79% against the slice's share of 0.6%.
+
+================================  ==============  ============  ============
+Region                            Power density   First grid    This grid
+                                  (uW/um2)        (mV)          (mV)
+================================  ==============  ============  ============
+``ring_in`` buffer strip          11.2            6.2 to 8.4    2.9
+``ring_out`` buffer strip         7.3             10.6 to 11.8  2.6
+bit columns                       4.2             3 to 6.4      3.2
+tile-side area under the notch    2.3             7.2 to 9.3    3.5
+================================  ==============  ============  ============
+
+The densities are those of the first sign-off's workload. The drops of this grid are
+the worse of the two rails in the second whole sign-off
+(``runs/slice_signoff_second.rst``), which read 0.49% on both. Each part of the grid
+answers one part of the map:
+
+* The M5 pairs stand at most 4.608 um apart, from 3.3 um, just east of the tile
+  band, to 1 um inside the east edge, over the east port buffers. At 10.368 um a cell
+  lay up to 5.2 um of rail from a via stack, and each stack carried the current of
+  10.4 um of rail. At 5.184 um the drop was 0.61% at the clock gates and clock
+  buffers at the foot of the bit columns, which draw about eight times the current
+  of a register.
+* One M6 pair lies over the middle of each bus-edge strip and the others are spread
+  evenly between, so no strip draws its current up the narrow M5 straps.
+  ``outline.tcl`` derives both pitches from the die.
+* At 2 um the first M5 pair had no M6 strap above it and was dropped by the grid
+  generator, so the tile edge was fed over 12 um of rail.
+* The tile-side area under the notch keeps every pair. With every second pair left
+  out there, its bottom rows, which hold injection clock gates and clock buffers,
+  read 4.25 mV.
+* The grid generator keeps its via stacks a spacing away from a keep-out, which left
+  the rail along the notch's lower edge without a stack, fed over 28 um of rail from
+  east of the notch. While the grid is built the keep-out on M3 to M6 starts 90 nm
+  higher, and the stacks stay below its real edge.
+
+The M5 pairs are narrow because the ring needs the vertical tracks, and 0.12 um is
+the narrowest width that the grid generator takes above the minimum. The M6
 straps stop 3.24 um from the west edge, so the tile-edge band and its buffers keep
 every M6 track, and the supply pins of M6 are the straps themselves, which the top
 joins from M7. The grid does not enter the notch.
@@ -147,10 +190,14 @@ Global routing
 Each bit column holds 64 vertical lanes up to its highest multiplexer and 56 up to
 the top edge, which fill about 64% of its M3 and M5 tracks before any local wire,
 while the horizontal layers stay below 60% of theirs. Global routing therefore keeps
-0.20 of M3 and 0.15 of M5 back for the detailed router, and 0.25 of M2, M4 and M6,
+0.15 of M3 and 0.10 of M5 back for the detailed router, and 0.25 of M2, M4 and M6,
 where the cell pins are reached. The straight lanes need little of the router's
-reserve. Global routing then leaves three edges over their adjusted capacity, all in
-the gcells that the notch's east edge cuts, and detailed routing ends clean.
+reserve, and the M5 pairs already close 9% of the M5 tracks. Before the clock
+tree, global routing leaves 13 edges over their adjusted capacity. After the tree
+and hold repair it leaves 52, one track over each, all with free tracks, most of
+them in the bit columns just above the rows that hold most ring registers (1,014 of
+the 1,848 lie below 10 um), where all their lanes leave upwards and the hold
+buffers of the ``ring_in`` paths sit. Detailed routing ends clean.
 
 Clock tree
 ----------
@@ -166,16 +213,21 @@ a skew of 20 ps with a slew of 60 ps at the registers at SS.
 =========  ======  ==================  =========  =======
 Clock      Sinks   Latency at SS       Tree skew  Buffers
 =========  ======  ==================  =========  =======
-``xclk``   2,622   248.1 to 268.6 ps   20.5 ps    248
-``pclk``   59      147.0 to 147.7 ps   0.7 ps     9
+``xclk``   2,622   239.3 to 274.6 ps   35.3 ps    173
+``pclk``   59      131.5 to 132.0 ps   0.5 ps     6
 =========  ======  ==================  =========  =======
+
+The tree skew of ``xclk`` counts the clock gates among the sinks, which the clock
+reaches up to 79 ps before the last register, so it is not the skew between
+registers.
 
 Once the tree stands, the constraints are read again, so that every port budget
 counts from the register nearest the mean clock arrival. Setup is repaired first,
 then hold at SS and FF together with ``scan_en`` free, so that shift and functional
 paths are both repaired, and then hold once more in the shift mode's own constraints,
-which time the APB and scan ports against the phases. The hold buffers take 3.7% of
-the cell area, against the limit of 8%.
+which time the APB and scan ports against the phases. The tree starts from the
+stitched database, so hold is repaired on the chains' own links. The hold
+buffers take 146.4 um2, 4.2% of the cell area, against the limit of 8%.
 
 Routing and fill
 ----------------
@@ -194,16 +246,16 @@ Size
 =============================  =================  ==========  ============
 Level                          Synthesized cells  Flip-flops  Placed cells
 =============================  =================  ==========  ============
-``exchange_slice``             18,611             2,681       25,059
+``exchange_slice``             19,232             2,681       24,957
 ``exchange_spine``, own cells  7,794              3,730       18,153
-total, 8 slices and the top    218,625
+total, 8 slices and the top    217,809
 =============================  =================  ==========  ============
 
-Placed counts leave out taps and end caps. The slice count is from its global route
-(run slice_groute_density) and includes its port buffers. The top's count is from
+Placed counts leave out taps and end caps. The slice count is from its placement
+(run slice_power_grid) and includes its port buffers. The top's count is from
 its placement (run spine_nested_turns) and includes 4,895 port buffers and 5,455
 repair buffers, which the first estimate of about 12,700 had left out. With
-``TILES_PER_SLICE`` = 8 the total lies about 14,600 cells (7%) above 204,000. At 7
+``TILES_PER_SLICE`` = 8 the total lies about 13,800 cells (7%) above 204,000. At 7
 the crossbar shrinks by the square and the ring linearly, which puts the total
 near 170,000, so 8 is the nearest and is kept.
 
@@ -214,20 +266,21 @@ The spine is an outline around two columns of four slices, with a turn region
 above and below them. ``flow/exchange_spine/outline.tcl`` derives every size
 from the slice's abstract, the slice's placed layout (for the notch) and the
 netlist, so a new slice outline moves the spine with it. Figures in this section
-come from the run recorded in ``runs/spine_nested_turns.rst`` and rest on a
-provisional abstract of the placed slice, so its timing figures are estimates.
+come from the run recorded in ``runs/spine_clock_tree.rst`` and rest on a
+provisional abstract of the placed slice with 52 chains, whose timing views give the
+slice no insertion delay of its own, so its timing figures are estimates.
 
 =============================  ================================================
 Quantity                       Value
 =============================  ================================================
-slice outline                  109.440 x 55.350 um, notch 28.224 x 21.060 um
+slice outline                  109.440 x 55.350 um, notch 28.224 x 20.790 um
 edge gap, die edge to a slice  3.456 um
 centre channel                 11.970 um
 stacked channels               2.634 um (step 57.984 um)
-turn regions                   60.480 um each
-die                            237.888 x 351.936 um
-west column, R0                x = 3.456 um, slices 0 to 3 from y = 61.056 um
-east column, R180              x = 124.866 um, slices 7 to 4 from y = 61.056 um
+turn regions                   66.960 um each
+die                            237.888 x 365.184 um
+west column, R0                x = 3.456 um, slices 0 to 3 from y = 67.968 um
+east column, R180              x = 124.866 um, slices 7 to 4 from y = 67.968 um
 =============================  ================================================
 
 Turn height
@@ -235,11 +288,13 @@ Turn height
 
 Each turn carries the 1,848 ring lanes of one slice sideways across both columns,
 and every lane crosses the die's centre line, so the turn must hold 1,848
-horizontal wires on M2, M4 and M6 in its height. The router keeps a quarter of M4
-and M6 in reserve, and M2 is counted at 40% of its six free tracks a row, since
-the turn registers, the controller and the rails use the rest. Where an M7 strap
-pair feeds the rails, its via stacks close the M4 and M6 track beside each rail,
-one of each a row, and no turn wire can avoid such a pair.
+horizontal wires on M2, M4 and M6 in its height. The height counts a quarter of M4
+and M6 as the router's reserve, and M2 at 40% of its six free tracks a row, since
+the turn registers and the rails use the rest. Global routing itself keeps only a
+fifth of M4 and M6 back, since the turns' straight lanes need little of the reserve,
+so these layers keep 5% of their tracks over the count. Where an M7 strap pair feeds the
+rails, its via stacks close the M4 and M6 track beside each rail, one of each a row,
+and no turn wire can avoid such a pair.
 
 =====  ================  =====  ==============
 Layer  Tracks per um     Share  Counted per um
@@ -250,9 +305,10 @@ M6     15.63, less 3.70  75%    8.94
 all    30.68
 =====  ================  =====  ==============
 
-The turn therefore needs 1,848 / 30.68 = 60.2 um, 224 rows or 60.48 um. The first
-outline counted no via stacks and gave 51.03 um, and its global route overflowed
-exactly at the strap columns (``runs/spine_first_place.rst``).
+Other nets cross the centre line as well, and a lane that changes layer there holds
+a track on both layers, so the centre line of the scanned turns carried 2,051 wires
+for 1,848 lanes at global routing. The height counts 11% more than the lanes,
+1,848 x 1.11 / 30.68 = 66.86 um, which is 248 rows or 66.96 um.
 
 Channels and edges
 ~~~~~~~~~~~~~~~~~~
@@ -271,7 +327,7 @@ is set to 2.5 um, and the step from slice to slice is rounded up to a multiple o
 tile pins lie on the top's tracks.
 
 The edge gap holds the tile port buffers of each slice. Its 576 buffers of 0.27 um
-share the 122 rows beside the slice's tile pins, five a row, which at half fill with
+share the 123 rows beside the slice's tile pins, five a row, which at half fill with
 two end caps and the 0.54 um margin take 3.456 um, six steps of the 0.576 um grid.
 
 Slices, hops and notches
@@ -284,6 +340,13 @@ lane that it drives in the next slice of its column: all 11,088 hops line up.
 At R0 a slice's notch is its top-west corner and at R180 its bottom-east corner,
 both on the die's outer edges. Each is a placement blockage and an obstruction on
 M1 to M6. Rows stop 0.216 um beside a slice, and none remain in a stacked channel.
+
+The taps stand in columns 24.948 um apart, alternating between rows. Counted from the
+core's edge, the column nearest the centre line between the columns fell 6.4 um east
+of it, among the registers of the bottom turn's innermost lanes, while the top turn's
+mouth had none, and the bottom mouth overflowed where the top one did not. The taps
+of the rows that cross the whole core are therefore moved so that a column stands on
+that line, and they lie symmetric about it like the strap grid.
 
 The slice's pins follow the kit's track offsets, which are a quarter of the pitch,
 so a rotated copy cannot have both layers of an edge on the top's tracks. With the
@@ -307,11 +370,16 @@ Ports
 
 Each tile port sits on the die edge beside its slice, at the height and on the
 layer of the slice pin that it feeds or reads, so its wire runs straight across the
-buffer strip. The 330 other ports take every second M3 and M5 track over 27 um at
-the middle of the top edge (105.4 to 132.5 um). From west to east they are: the
-west column's chains (``scan_in`` and ``scan_out`` 0 to 49), the turn banks' chains
-(100 to 119), the APB ports, the clocks, resets and test control, and the east
-column's chains (50 to 99).
+buffer strip. The 346 other ports take the M3 and M5 tracks over the width of the
+centre channel, 0.5 um in from each of its sides (113.4 to 124.4 um), so that the
+channel's wires rise straight to them. Spread over twice that width, the west column's
+chain wires fanned out at the channel's mouth across the top turn's innermost lanes.
+On every second track over 14 um they still reached 1.1 um over slice 3, and those
+wires jogged round its inner top corner, where the gcells that the slice's edge cuts
+in half overflowed, so the ports take every track. From west to east they are: the
+west column's chains (``scan_in`` and ``scan_out`` 0 to 51), the turn banks' chains
+(104 to 127), the APB ports, the clocks, resets and test control, and the east
+column's chains (52 to 103).
 
 Power grid
 ~~~~~~~~~~
@@ -320,13 +388,18 @@ Power grid
 Layer   Use                                Width     Spacing   Pitch
 ======  =================================  ========  ========  =========
 M1, M2  rails of the top's rows            0.018 um  0.54 um
-M7      VDD and VSS pairs over everything  0.544 um  0.576 um  10.368 um
+M7      VDD and VSS pairs, one centred     0.544 um  0.576 um  10.368 um
 M8      pairs, power only                  1.6 um    1.6 um    25 um
 M9      pairs under the bump columns       1.6 um    1.6 um    25 um
 ======  =================================  ========  ========  =========
 
 The M7 pairs join the rails of the top's rows and, over each slice, its M6 straps,
-with a cut pitch of 0.078 um on V6. M8 joins M9 with a cut pitch of 0.114 um. The
+with a cut pitch of 0.078 um on V6. One pair stands on the line midway between the
+columns (118.881 um), so the grid is symmetric about it. Both turns' mouths then see
+the same straps, 3.8 um from the innermost ring pins, and a pair crosses a slice at
+the same places in both orientations. With the first pair 2 um from the core edge, a
+pair stood right over slice 7's innermost pins and the bottom turn's mouth
+overflowed. M8 joins M9 with a cut pitch of 0.114 um. The
 bumps alternate VDD and VSS on a 50 um grid centred on the die, five columns by
 seven rows, 18 VDD and 17 VSS. Each bump column sits on an M9 pair, VDD 1.6 um west
 and VSS 1.6 um east of the bump's centre, so every bump lands on a strap of its
@@ -334,59 +407,171 @@ own net. The floorplan finds, by query, the strap of its own net under each bump
 writes these points to ``build/flow/exchange_spine/2_floorplan.bumps.toml`` as the
 ``[power]`` sources of sign-off.
 
+A rail reaches M7 through a stack of vias whose pads sit on the M3 to M6 tracks. A
+stack, with the fill round its pads, still closes 7 to 13 of the 26 horizontal
+tracks of its gcell, and every turn wire passes every pair near the centre line. In
+the turns each rail is therefore joined to every second M7 pair and the next rail of
+its net to the others, so half the gcells along a pair stay open and each rail is fed
+every 20.7 um. Rails cut short beside the slices keep all their stacks.
+
 Turn banks
 ~~~~~~~~~~
 
-Each turn's lanes form nested loops. The lane whose pin lies nearest the die's
-centre line turns lowest, next to the slices, and the outermost lane turns at the
+Each turn's lanes form nested loops. The lane whose pin lies nearest the centre
+line between the columns turns lowest, next to the slices, and the outermost lane turns at the
 far edge of the region, so no lane crosses another. Every turn register is laid
-on its own lane's loop: in the row at the lane's rank across the turn's height,
-and as near the ``ring_out`` pin of the upstream slice (slice 3 for the top turn,
+on its own lane's loop, in the row at the lane's rank across the turn's height. It
+goes as near the ``ring_out`` pin of the upstream slice (slice 3 for the top turn,
 slice 7 for the bottom turn) as that row allows, on the side towards the centre.
 The register of a lane is found from its D input, through at most two cells, back
 to that pin. Rows that the row halo cuts back over the slices take no register,
-which leaves 219 rows for the top bank and 218 for the bottom bank, eight or nine
-registers a row. Each register keeps 2.268 um of row, the width of its SDFH scan
-twin at 60% fill, so that the scan swap and the flop's inverter fit beside it. No
-register lies more than 20.8 um along its wire from its pin. The banks are fixed
-before global placement, and the repeaters of the long runs are placed after
-them.
+which leaves 243 rows for each bank, about eight registers a row. Each register keeps 2.268 um of row, the width of its ``SDFH`` at
+60% fill.
+
+The innermost rows hold eight registers each but only 6.5 um between the innermost
+pins and the centre line. A register that finds no room there goes by the
+downstream pin, between the centre line and the pin of the slice that it drives, and
+only where that side is full too outward of its own pin, where its lane's wire runs
+twice through the row. In the run, 150 registers lie by the downstream pin and 23
+outward. No register lies more than 18.5 um along its wire from the pin beside it.
+The downstream pin is the mirror of the upstream one about the columns' centre line,
+which lies 63 nm west of the die's, since the east edge gap is rounded up to the grid.
+
+A turn flop stores its lane inverted, and the inverter after QN drives the lane on.
+That inverter, and the reset gate before each valid bit's D, is laid beside its
+register, since the placer had put nearly all of them near the centre line, where
+every lane already crosses. Each clock gate is laid at the centre of the flops that
+it clocks and each group multiplexer at the centre of the gates and flops that it
+drives, since the placer had put them in the centre channel, up to 200 um from their
+flops. The registers are fixed before global placement, and the repeaters of the
+long runs are placed after them.
+
+Scan
+~~~~
+
+After the floorplan every flip-flop of the top takes its scan twin, with SE on the
+controller's internal scan enable, except the 13 of the controller and the 4 of the
+reset synchronizers. After placement each turn bank is stitched into 12 chains,
+three a phase, on the free ports 104 to 115 (top) and 116 to 127 (bottom). The top's
+two ``xclk`` control registers join the top bank's phase 0, and its three ``pclk``
+registers end the west column's ``pclk`` chain 51 behind slice 3.
+
+=============  ============  ==========  ======================
+Bank           Phase 0       Phase 1     Phases 2 and 3
+=============  ============  ==========  ======================
+top            456 in 3      504 in 3    448 in 3 each
+bottom         454 in 3      504 in 3    448 in 3 each
+=============  ============  ==========  ======================
+
+The turn chains are 149 to 168 flip-flops long, shorter than the slice chains of
+204. A chain of the bottom bank ends at its port on the top edge, 300 um away, on
+the QN that also drives its lane, so the stitched scan nets are buffered once more
+before global routing. The internal scan enable reaches the 3,713 SE pins through a
+buffer tree of 239 leaf nets with at most 32 pins each.
+
+Clock tree
+~~~~~~~~~~
+
+The scan clock controller is laid by the ``xclk`` and ``tclk`` ports at the middle of
+the top edge before placement, so that its capture gate and the ``xclk`` multiplexer
+``u_scan_clock_controller.u_xclk_mux`` stand at the root of the tree. Everything
+below the multiplexer, the slices' ``xclk`` pins, the turn banks' group multiplexers,
+gates and flops and the top's control flops, is one tree, built with ``BUFx12`` cells
+and estimated on M5 as in the slice, and balanced against the slices' pins with the
+insertion delay that their timing views give.
+
+The builder also balances the controller's six falling-edge capture flops against
+that tree, which clocks them some 450 ps after the capture gate whose enable they
+drive, half a period later. They are therefore hung on the capture gate's own clock
+net once the tree stands, and the buffers that served them alone are removed.
+Nothing else of the controller's ``xclk`` side meets another path. Only the upper half
+of the tree takes the double width and spacing that the builder gives clock nets
+where hardened blocks cover much of the core, since with every level so ruled the
+bottom bank's leaf nets overflowed M7 along slice 7's edge.
+
+======================  =====  =========================
+``xclk`` at             Pins   Latency at SS, mean (ps)
+======================  =====  =========================
+slices, ``xclk`` pins   8      589.2 (585.0 to 598.5)
+turn flops              3,696  602.4 (581.8 to 624.9)
+top control flops       2      597.0
+capture gate            1      74.1
+capture flops           6      86.3, on the falling edge
+======================  =====  =========================
+
+Behind the global route the timer's skew between registers joined by a path is
+135.4 ps for setup at SS and 67.2 ps for hold. The provisional views give the slice
+no insertion delay of its own, so the slices' pins are balanced to the turn flops.
+Once the views carry the slice's tree, about 250 ps, the same script moves the
+slices' pins that much earlier.
+
+Hold
+~~~~
+
+Hold is repaired at SS and FF together in the functional and the shift constraints,
+not in the flow's own. These leave ``scan_en`` free and so time the port through the
+controller's gates into every SE pin against the phases, which no mode does, and
+after the tree 1,960 of those ends missed hold. Each mode is repaired in turn, shift
+first, then functional, then hold once more in shift, since one mode's repair takes
+away buffers that only the other needs. The flow's constraints also drop the
+clock-gating checks that the timer infers at the selects of the top's clock
+multiplexers, for the reason written beside them. On these the trial tree's repair
+had put 2,638 buffers on the scan enable.
+
+Repair may take the kit's delay cells, and once the wires are routed its margin is
+just under zero, which leaves out the padding that it otherwise gives every end that
+meets hold within its allowance for coupling. On the 2,500 tile inputs that padding
+took some 1,900 cells in each mode. Most hold cells still sit on the tile inputs,
+whose input delay is zero at the mean arrival of the top's registers, while the 5%
+derates over a tree of about 600 ps open some 60 ps between that mean and a slice's
+pin. The hold cells take 3.8% of the top's cell area, against the limit of 8%.
 
 Timing and congestion
 ~~~~~~~~~~~~~~~~~~~~~
 
-Setup at SS in the functional mode, on the global route estimate with ideal
-clocks, from ``constraints/exchange_spine_func.sdc``:
+Worst slack behind the tree, on the global route estimate:
+
+=============  ==========  ==========  ==========  ==========
+Mode           Setup, SS   Setup, FF   Hold, SS    Hold, FF
+=============  ==========  ==========  ==========  ==========
+``func``       -41.6 ps    +133.2 ps   +19.5 ps    +4.2 ps
+``shift``      +247.5 ps   +349.9 ps   +16.4 ps    +1.3 ps
+=============  ==========  ==========  ==========  ==========
+
+Every functional setup miss is a ``scan_out`` port, which the functional constraints
+time as an ``xclk`` output at 50% of the period. The chains of the east column end at
+slice 7, and those of the bottom bank in the bottom turn, some 300 um from their
+ports at the top edge. The path groups of the top in the functional mode, at SS:
 
 ============================  ==========  =====  =======
 Path group                    Worst (ps)  Paths  Failing
 ============================  ==========  =====  =======
-slice 3 to the top turn       +531.0      1,848  0
-top turn to slice 4           +277.8      1,848  0
-slice 7 to the bottom turn    +531.4      1,848  0
-bottom turn to slice 0        +297.5      1,848  0
-tile inputs to the slices     +202.4      2,496  0
-slices to the tile outputs    +208.4      2,112  0
-``exchange_en`` port          +337.1      1      0
-``exchange_en`` distribution  +471.0      8      0
-``xrst_n`` distribution       +499.6      8      0
-``presetn`` distribution      +9,495.0    8      0
+slice 3 to the top turn       +414.9      1,848  0
+top turn to slice 4           +263.8      1,848  0
+slice 7 to the bottom turn    +419.2      1,848  0
+bottom turn to slice 0        +257.6      1,848  0
+tile inputs to the slices     +97.9       2,496  0
+slices to the tile outputs    +121.9      2,112  0
+``exchange_en`` port          +240.7      1      0
+``exchange_en`` distribution  +477.3      8      0
+``xrst_n`` distribution       +492.0      8      0
+``presetn`` distribution      +9,512.8    8      0
 ============================  ==========  =====  =======
 
-Global routing leaves 138 gcell edges over the router's adjusted capacity by 139
-tracks, all within the full capacity: 61 gcells (63 tracks) in the top turn and 64
-(66) in the bottom turn, within 20 um of the centre line, where every lane crosses
-and the controller, the APB fan-out and the top-edge port buffers sit. Nothing
-overflows in the centre channel, over the slices, in the stacked channels or in
-the tile strips. Part of the wiring at the top of the centre channel comes down on
-M7 over slices 3 and 4 and enters the channel through the stacked channels below
-them.
+Before the tree, global routing leaves 10 gcell edges one track over the router's
+adjusted capacity, 7 of them in the bottom turn's mouth, where the registers of the
+innermost lanes stand three to a row between the pins and the centre line. Behind the
+tree, whose setup repair takes out some 1,300 placement buffers, 2 edges remain, one
+track each and within the full capacity, in the gcells that slice 3's inner top
+corner cuts in half. Nothing overflows in the centre channel, the stacked channels
+or the tile strips.
 
 Size
 ~~~~
 
-The spine's synthesis gives 7,794 cells of its own (3,730 flip-flops, 1,296.1 um2)
-beside the eight slices. After placement the top holds 18,153 cells without taps
-and end caps, in 2,127.4 um2: 4,895 port buffers, 5,455 buffers of repair, most of
-them repeaters on the turns' long runs, and the synthesized logic. This is close
-to the 19,000 planned for the top.
+The spine's synthesis gives 7,779 cells of its own (3,730 flip-flops, 1,292.9 um2)
+beside the eight slices. Behind the tree the top holds 20,407 cells without taps and
+end caps, in 2,894.6 um2 with them: 4,782 port buffers, 6,199 buffers of repair,
+most of them repeaters on the turns' long runs and the scan enable's tree, 1,498
+hold cells, 125 clock buffers and the synthesized logic with its scan flip-flops.
+This is about 1,400 more than the 19,000 planned for the top.

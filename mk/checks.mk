@@ -6,7 +6,7 @@ CHECK_OUT = $(BUILD)/checks
 
 # layouts under check
 SLICE_START_DB ?= $(SLICE_OUT)/2_floorplan.odb
-SLICE_PLACED_DB ?= $(SLICE_OUT)/4_place.odb
+SLICE_PLACED_DB ?= $(SLICE_OUT)/4_stitch.odb
 # the spine is checked on its floorplan to keep continuous integration short, and
 # its placement (4_place.odb) serves as well
 SPINE_LAYOUT_DB ?= $(SPINE_OUT)/2_floorplan.odb
@@ -63,8 +63,8 @@ CI_PLACE ?= $(SLICE_OUT)/4_place.faults.txt
 CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
 CI_LANE_SLICE ?= ci-bench-slice
 CI_LANE_SPINE ?= ci-bench-spine
-CI_LANE_FLOW ?= $(CI_PLACE) $(CI_EQUIVALENCE) ci-early-slice ci-early-spine check-floorplan-slice \
-  check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest \
+CI_LANE_FLOW ?= $(CI_PLACE) $(SLICE_OUT)/4_stitch.odb $(CI_EQUIVALENCE) scan-shift-check scan-shift-selftest \
+  ci-early-slice ci-early-spine check-floorplan-slice check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest \
   four-state-check four-state-check-selftest
 
 .PHONY: ci

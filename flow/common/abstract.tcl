@@ -3,8 +3,8 @@ source $block_dir/../common/setup.tcl
 source $block_dir/setup.tcl
 load_stage
 
-read_guides $::env(TIMING_GUIDES)
-estimate_parasitics -global_routing
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # one corner a session, or every view takes the slow clock to output
 set corner $::env(ABSTRACT_CORNER)

@@ -28,6 +28,32 @@ add_pdn_connect -grid slice -layers {M5 M6}
 set band [create_obstruction -layer M6 \
   -region [list 0 0 [expr {$core_margin + $tile_band}] [expr {$die_height - $notch_height}]]]
 
+# The grid generator keeps its via stacks a spacing away from a keep-out. At the
+# notch that left the rail of the row below it without a stack up to the M5 straps,
+# fed only from east of the notch over 28 um of rail. While the grid is built the
+# keep-out on M3 to M6 starts 90 nm higher, and the stacks that this allows stay
+# below its real edge.
+set lifted {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer in {M3 M4 M5 M6} && [$box yMin] == round([lindex $keep_out 1] * $dbu)} {
+    lappend lifted $layer
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set lifted_region [list 0 [expr {[lindex $keep_out 1] + 0.09}] $notch_width $die_height]
+set temporary {}
+foreach layer $lifted {
+  lappend temporary [create_obstruction -region $lifted_region -layer $layer]
+}
+
 pdngen
 
 odb::dbObstruction_destroy $band
+foreach obstruction $temporary {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach layer $lifted {
+  create_obstruction -region $keep_out -layer $layer
+}

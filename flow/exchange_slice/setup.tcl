@@ -7,11 +7,14 @@ set clock_layers M4-M6
 # Global routing keeps less of M3 and M5 back for the detailed router than of the
 # horizontal layers. Half of the 1,848 ring lanes run straight up each of them
 # between pins and registers, while M2, M4 and M6 stayed below 60% of capacity.
-set routing_adjustments {M2 0.25 M3 0.20 M4 0.25 M5 0.15 M6 0.25}
+set routing_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.10 M6 0.25}
 
 # The slow-corner sizes of repair keep to cells that scan and routing can use:
 # no plain flops (no scan twin), no sub-x1 cells that crowd M1 and M2 pins.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
+
+# port-buffer strips along the bus edges, 12 rows deep
+set bus_depth 3.24
 
 # placement
 set place_density 0.62
@@ -40,3 +43,7 @@ set route_time_limit 5400
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# static drop estimate at the typical corner
+set drop_input_activity 0.3
+set drop_supply_voltage 0.7

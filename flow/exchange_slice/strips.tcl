@@ -130,7 +130,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set bus_depth 3.24
 set laid [lay_strip bottom $ring_in_ports $bus_depth]
 puts "strips: $laid ring_in buffers in [llength [strip_rows bottom $bus_depth]] rows"
 set laid [lay_strip top $ring_out_ports $bus_depth]
