@@ -7,12 +7,18 @@ Every layout run is a row of ``flow_runs.csv``: the stage it reached, worst and 
    :file: flow_runs.csv
    :header-rows: 1
 
-==============================  ===========================================================
+==============================  =========================================================
 Record                          Decision
-==============================  ===========================================================
+==============================  =========================================================
 ``flow_slice_first_place.rst``  first full-size slice, outline and first crossbar paths
 ``slice_place_density.rst``     density limits under the notch close the slice's timing
 ``spine_first_place.rst``       first top, turn heights from strap vias
 ``spine_second_place.rst``      taller turns, wider stacked channels
 ``spine_nested_turns.rst``      turn registers on their own lane's loop
-==============================  ===========================================================
+``slice_groute_vias.rst``       via stacks on the track grid clear the slice's overflow
+``slice_cts_route.rst``         clock tree, hold repair, routing and GDS of the slice
+``slice_signoff_first.rst``     first whole sign-off of the slice, IR drop over its share
+``slice_power_grid.rst``        slice grid drawn from the drop map, chains stitched
+``slice_signoff_second.rst``    whole sign-off of the rebuilt slice, one item open
+``spine_scan_turns.rst``        turn banks stitched, turn overflow from 138 to 14 edges
+==============================  =========================================================

@@ -2,34 +2,35 @@
 
 Farbauti-XS is the exchange spine of one 64-tile processor column in ASAP7. In the exchange phase every tile drives its own 33-bit bus into a ring of eight identical hardened slices (`exchange_slice`), and every tile receives one word per cycle through a 64:1 multiplexer whose select the compiler scheduled. The top level (`exchange_spine`) closes the ring as two columns of four slices with a turn bank at each end, and holds the APB fan-out and the scan clock controller. The exchange clock runs at 1.1 GHz, and the design is signed off in three modes: `func`, `capture` and `shift`.
 
-![Spine placement: two columns of four slices with the turn regions above and below](runs/spine_floorplan.png)
+![Top placement: two columns of four slices with the turn regions above and below](runs/spine_floorplan.png)
 
-The design is **not signed off**. It is synthesized and placed at full size on its designed floorplans, and judged at global route. Clock trees, routing, GDS and the whole sign-off run are still open, and each open item stands in `signoff/pending`.
+The design is **not signed off**. The slice is routed, stitched and through a whole sign-off run that ends SIGNOFF OPEN with 25 checks passing and one open item (the minimum output delay of one scan port). The top is placed, stitched and at its clock tree; its routing, GDS and whole sign-off are still open. Each open item stands in `signoff/pending` with its figure.
 
 ## Status
 
-Figures come from the runs recorded in `runs/` on commit 938c995 (layout) and from CI on the same commit (bench and checks). Layout timing is at SS with 5% derates and 30 ps setup uncertainty, from the global-route estimate with ideal clocks, so it is an estimate until the routed sign-off.
+Slice figures come from its whole sign-off run on commit 3de578d (`runs/slice_signoff_second.rst`, `runs/signoff.csv`). Top figures come from the flow's own timing at global route with ideal clocks (run spine_scan_turns, commit ec30c8f), so they are estimates until the top's routed sign-off. Bench, mutant and check figures come from CI on commit 3de578d.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `xclk`, slice, SS, `func` | 0.909 ns, slack >= 0 | +63.6 ps, TNS 0 (global route) | run slice_groute_density |
-| `xclk`, spine, SS, flow constraints | 0.909 ns, slack >= 0 | +202 ps, TNS 0 (global route) | run spine_nested_turns |
+| `xclk`, slice, every mode | 0.909 ns at SS, hold at SS and FF | setup +41.8 ps (func, SS), hold +3.5 ps (shift, FF) | slice sign-off |
+| `xclk`, top, flow constraints | 0.909 ns | +175.7 ps at global route, ideal clocks | run spine_scan_turns |
+| flat timing across the slices | no negative slack | hold -207 ps from the top turn into slice 4, with the top built against a slice view that had no clock tree | `scripts/flat_timing.tcl`, doc/verification.rst |
 | receive throughput | >= 100% | 100% | bench `workload` |
 | local latency | <= 3 cycles | 2 cycles | bench `workload` |
 | hop latency | exactly 1 cycle | 1 cycle | bench `workload` |
-| shift phase share | <= 27% of a slice's flip-flops | 25.7% (phase 0) | `scripts/check_floorplan` on the placed slice |
-| chain balance | within 2% in each slice | not stitched | open |
-| hold buffers | < 8% of cell area | not measured, no hold repair yet | open |
-| SLVT cells | <= 28% | 0.02% slice, 0.01% top | placed DEFs |
+| shift phase share | <= 27% of a slice's flip-flops | 26.1% (phase 0) | `scripts/check_floorplan` |
+| chain balance | within 2% in each slice | 51 chains of 50 or 51; the pclk chain of 27 misses | `scripts/check_floorplan`, doc/scan.rst |
+| hold buffers | < 8% of cell area | 4.2% slice, 4.9% top | `scripts/check_targets` |
+| SLVT cells | <= 28% | 0.26% slice, 1.7% top | `scripts/check_targets` |
 | slice starting utilization | 50% over the notched core | 49.6% | `scripts/check_floorplan` |
-| routing layers | slice M1 to M6, top M1 to M7 | flow settings hold them | `scripts/check_floorplan` |
+| routing layers | slice M1 to M6, top M1 to M7 | held | slice sign-off, `scripts/check_floorplan` |
 | channels between slices | <= 12 um | 2.63 um stacked, 11.97 um centre | `scripts/check_floorplan` |
-| global-route overflow | none | slice 61 gcell edges, top 138 | runs slice_groute_density, spine_nested_turns |
-| IR drop | top 1.8%, slice 0.6%, shift 3% | not run | open |
-| size | about 204,000 placed cells | 218,625 (8 x 25,059 + 18,153) | doc/floorplan.rst |
-| sign-off | SIGNOFF PASS at both levels | PARTIAL: lock, design, bench, mutants and early checks pass | CI |
+| IR drop, slice | 0.6% at workload power | 0.49% VDD, 0.49% VSS | slice sign-off |
+| IR drop, top and shift | 1.8% top, 3% shift | not run | open |
+| size | about 204,000 placed cells | 236,335 (8 x 26,898 + 21,151), 15.9% over | `scripts/check_targets` |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (sdc), top not run | `signoff/pending` |
 
-Mutants caught: 26 of 30 and 14 of 20 in control logic at each level. RTL coverage over all bench runs: 100% of lines and branches.
+Mutants caught: 30 of 30 and 20 of 20 at the slice, 26 of 30 and 14 of 20 at the top. RTL coverage over all bench runs: 100% of lines and branches. The slice's whole sign-off also passed gate-level simulation, equivalence, crossings, DRC against the stock rules and LVS.
 
 ## Layout of the repository
 
@@ -49,4 +50,4 @@ Mutants caught: 26 of 30 and 14 of 20 in control logic at each level. RTL covera
 
 The flow needs the installed synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, the ASAP7 platform under `/opt/orfs/flow/platforms/asap7`, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off bench and mutants of each level, the slice flow through placement with its checks, the equivalence proof of the placed slice against the RTL, the early sign-off of both levels, the floorplan and scan check with its failing cases, and the gating check with its failing case. `make help` lists the flow's targets.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off bench, extra bench and mutants of each level; the slice flow through placement and scan stitching with its checks; the equivalence proof of the stitched slice against the RTL; the early sign-off of both levels; the floorplan and scan check, the gating check, the four-state check, the scan shift simulation and the failing case of each. `make help` lists the flow's targets, and `make check-targets` and `make flat-timing` run the target checks and flat timing outside CI.
