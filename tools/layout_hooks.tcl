@@ -3,3 +3,9 @@
 proc hook_place {} {
   set_effort normal
 }
+
+# repair on extracted wires after detailed routing, routing the changed nets again
+proc hook_routed_repair {} {
+  repair_routed_timing -hold_margin $::hold_margin \
+    -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
+}
