@@ -11,8 +11,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # Routing moves the clock tree and the long wires away from their estimates, so setup
 # and hold are repaired once more on extracted wires, and the changed nets routed again.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+flow_hook routed_repair
 
 save_stage
 check_antennas -report_file $::env(STAGE_OUT).antenna.txt
