@@ -168,4 +168,11 @@ if {$constraint_mode eq "flow"} {
   # is bounded here to three xclk periods.
   set_max_delay -ignore_clock_latency [expr {3 * $xclk_period}] -from [get_clocks tclk] -to [get_clocks {xclk pclk}]
   set_false_path -hold -from [get_clocks tclk] -to [get_clocks {xclk pclk}]
+
+  # The timer infers clock-gating checks where the internal scan enable selects between
+  # two clocks at the top's clock multiplexers. The controller changes it only while both
+  # clocks are low, which the scan shift simulation asserts at every change, and pclk is
+  # held low in the test modes. Every sign-off mode holds the select constant, so these
+  # checks are dropped here alone, or hold repair pads the scan enable for them.
+  set_disable_inferred_clock_gating [get_pins {u_control_mux.u_and_or/B2 u_pclk_mux.u_and_or/B2 u_turn_*.u_group_mux_*.u_and_or/B2}]
 }
