@@ -272,14 +272,15 @@ The spine is an outline around two columns of four slices, with a turn region
 above and below them. ``flow/exchange_spine/outline.tcl`` derives every size
 from the slice's abstract, the slice's placed layout (for the notch) and the
 netlist, so a new slice outline moves the spine with it. Figures in this section
-come from the run recorded in ``runs/spine_clock_tree.rst`` and rest on a
-provisional abstract of the placed slice with 52 chains, whose timing views give the
-slice no insertion delay of its own, so its timing figures are estimates.
+come from the run recorded in ``runs/spine_clock_tree.rst``. They rest on the
+abstract of the rebuilt slice from ``make slice-abstract``, whose timing views carry
+the slice's own clock tree, and on the global route estimate, so its timing figures
+are estimates.
 
 =============================  ================================================
 Quantity                       Value
 =============================  ================================================
-slice outline                  109.440 x 55.350 um, notch 28.224 x 20.790 um
+slice outline                  109.440 x 55.350 um, notch 27.648 x 21.330 um
 edge gap, die edge to a slice  3.456 um
 centre channel                 11.970 um
 stacked channels               2.634 um (step 57.984 um)
@@ -297,8 +298,9 @@ and every lane crosses the die's centre line, so the turn must hold 1,848
 horizontal wires on M2, M4 and M6 in its height. The height counts a quarter of M4
 and M6 as the router's reserve, and M2 at 40% of its six free tracks a row, since
 the turn registers and the rails use the rest. Global routing itself keeps only a
-fifth of M4 and M6 back, since the turns' straight lanes need little of the reserve,
-so these layers keep 5% of their tracks over the count. Where an M7 strap pair feeds the
+fifth of M4 and 15% of M6 back, since the turns' straight lanes need little of the
+reserve and M6 reaches no cell pin, so these layers keep 5% and 10% of their tracks
+over the count. Where an M7 strap pair feeds the
 rails, its via stacks close the M4 and M6 track beside each rail, one of each a row,
 and no turn wire can avoid such a pair.
 
@@ -378,7 +380,8 @@ Each tile port sits on the die edge beside its slice, at the height and on the
 layer of the slice pin that it feeds or reads, so its wire runs straight across the
 buffer strip. The 346 other ports take the M3 and M5 tracks over the width of the
 centre channel, 0.5 um in from each of its sides (113.4 to 124.4 um), so that the
-channel's wires rise straight to them. Spread over twice that width, the west column's
+channel's wires rise straight to them, except the tracks under the M7 pair on the
+centre line, whose via stacks leave few vertical tracks below it. Spread over twice that width, the west column's
 chain wires fanned out at the channel's mouth across the top turn's innermost lanes.
 On every second track over 14 um they still reached 1.1 um over slice 3, and those
 wires jogged round its inner top corner, where the gcells that the slice's edge cuts
@@ -438,7 +441,7 @@ The innermost rows hold eight registers each but only 6.5 um between the innermo
 pins and the centre line. A register that finds no room there goes by the
 downstream pin, between the centre line and the pin of the slice that it drives, and
 only where that side is full too outward of its own pin, where its lane's wire runs
-twice through the row. In the run, 150 registers lie by the downstream pin and 23
+twice through the row. In the run, 143 registers lie by the downstream pin and 14
 outward. No register lies more than 18.5 um along its wire from the pin beside it.
 The downstream pin is the mirror of the upstream one about the columns' centre line,
 which lies 63 nm west of the die's, since the east edge gap is rounded up to the grid.
@@ -487,7 +490,7 @@ and estimated on M5 as in the slice, and balanced against the slices' pins with 
 insertion delay that their timing views give.
 
 The builder also balances the controller's six falling-edge capture flops against
-that tree, which clocks them some 450 ps after the capture gate whose enable they
+that tree, which clocked them some 475 ps after the capture gate whose enable they
 drive, half a period later. They are therefore hung on the capture gate's own clock
 net once the tree stands, and the buffers that served them alone are removed.
 Nothing else of the controller's ``xclk`` side meets another path. Only the upper half
@@ -498,18 +501,18 @@ bottom bank's leaf nets overflowed M7 along slice 7's edge.
 ======================  =====  =========================
 ``xclk`` at             Pins   Latency at SS, mean (ps)
 ======================  =====  =========================
-slices, ``xclk`` pins   8      589.2 (585.0 to 598.5)
-turn flops              3,696  602.4 (581.8 to 624.9)
-top control flops       2      597.0
-capture gate            1      74.1
-capture flops           6      86.3, on the falling edge
+slices, ``xclk`` pins   8      401.5 (398.3 to 403.9)
+turn flops              3,696  710.7 (688.2 to 726.6)
+top control flops       2      680.4
+capture gate            1      75.0
+capture flops           6      87.0, on the falling edge
 ======================  =====  =========================
 
-Behind the global route the timer's skew between registers joined by a path is
-135.4 ps for setup at SS and 67.2 ps for hold. The provisional views give the slice
-no insertion delay of its own, so the slices' pins are balanced to the turn flops.
-Once the views carry the slice's tree, about 250 ps, the same script moves the
-slices' pins that much earlier.
+The slice's views give its own tree as 227 to 334 ps at SS, so the slices' pins stand
+that much ahead of the turn flops. Behind the global route, with that tree counted
+in, the timer's skew between registers joined by a path is 141.2 ps for setup and
+119.2 ps for hold at SS, derates, uncertainty and common path included, and 99.0 and
+77.0 ps at FF.
 
 Hold
 ~~~~
@@ -519,18 +522,20 @@ not in the flow's own. These leave ``scan_en`` free and so time the port through
 controller's gates into every SE pin against the phases, which no mode does, and
 after the tree 1,960 of those ends missed hold. Each mode is repaired in turn, shift
 first, then functional, then hold once more in shift, since one mode's repair takes
-away buffers that only the other needs. The flow's constraints also drop the
-clock-gating checks that the timer infers at the selects of the top's clock
-multiplexers, for the reason written beside them. On these the trial tree's repair
-had put 2,638 buffers on the scan enable.
+away buffers that only the other needs. Behind the global route both modes are
+repaired in one session. The flow's constraints also drop the clock-gating checks
+that the timer infers at the selects of the top's clock multiplexers, for the reason
+written beside them. On these the trial tree's repair had put 2,638 buffers on the
+scan enable.
 
 Repair may take the kit's delay cells, and once the wires are routed its margin is
 just under zero, which leaves out the padding that it otherwise gives every end that
 meets hold within its allowance for coupling. On the 2,500 tile inputs that padding
-took some 1,900 cells in each mode. Most hold cells still sit on the tile inputs,
-whose input delay is zero at the mean arrival of the top's registers, while the 5%
-derates over a tree of about 600 ps open some 60 ps between that mean and a slice's
-pin. The hold cells take 3.8% of the top's cell area, against the limit of 8%.
+took some 1,800 cells in each mode. Behind the global route the hold cells number 167
+and take 0.47% of the top's cell area, against the limit of 8%. Views without the
+slice's own tree had balanced the slices' pins to the turn flops at about 600 ps, and
+the tile inputs then took 1,500 hold cells, since the 5% derates open some 60 ps
+between the reference register and a slice's pin on a tree that deep.
 
 Timing and congestion
 ~~~~~~~~~~~~~~~~~~~~~
@@ -540,44 +545,44 @@ Worst slack behind the tree, on the global route estimate:
 =============  ==========  ==========  ==========  ==========
 Mode           Setup, SS   Setup, FF   Hold, SS    Hold, FF
 =============  ==========  ==========  ==========  ==========
-``func``       -41.6 ps    +133.2 ps   +19.5 ps    +4.2 ps
-``shift``      +247.5 ps   +349.9 ps   +16.4 ps    +1.3 ps
+``func``       +15.4 ps    +184.5 ps   +31.6 ps    +7.9 ps
+``capture``    +14.5 ps    +183.8 ps   +26.3 ps    +7.9 ps
+``shift``      +245.0 ps   +348.8 ps   +29.4 ps    +7.1 ps
 =============  ==========  ==========  ==========  ==========
 
-Every functional setup miss is a ``scan_out`` port, which the functional constraints
-time as an ``xclk`` output at 50% of the period. The chains of the east column end at
-slice 7, and those of the bottom bank in the bottom turn, some 300 um from their
-ports at the top edge. The path groups of the top in the functional mode, at SS:
+The tightest functional paths are the ``scan_out`` ports, which that mode times as
+``xclk`` outputs at 50% of the period. The chains of the east column end at slice 7,
+and those of the bottom bank in the bottom turn, some 300 um from their ports at the
+top edge. The path groups of the top in the functional mode, at SS:
 
 ============================  ==========  =====  =======
 Path group                    Worst (ps)  Paths  Failing
 ============================  ==========  =====  =======
-slice 3 to the top turn       +414.9      1,848  0
-top turn to slice 4           +263.8      1,848  0
-slice 7 to the bottom turn    +419.2      1,848  0
-bottom turn to slice 0        +257.6      1,848  0
-tile inputs to the slices     +97.9       2,496  0
-slices to the tile outputs    +121.9      2,112  0
-``exchange_en`` port          +240.7      1      0
-``exchange_en`` distribution  +477.3      8      0
-``xrst_n`` distribution       +492.0      8      0
-``presetn`` distribution      +9,512.8    8      0
+slice 3 to the top turn       +456.9      1,848  0
+top turn to slice 4           +189.8      1,848  0
+slice 7 to the bottom turn    +454.4      1,848  0
+bottom turn to slice 0        +178.2      1,848  0
+tile inputs to the slices     +93.4       2,496  0
+slices to the tile outputs    +149.0      2,112  0
+``exchange_en`` port          +102.7      1      0
+``exchange_en`` distribution  +327.3      8      0
+``xrst_n`` distribution       +328.1      8      0
+``presetn`` distribution      +9,496.7    8      0
 ============================  ==========  =====  =======
 
-Before the tree, global routing leaves 10 gcell edges one track over the router's
-adjusted capacity, 7 of them in the bottom turn's mouth, where the registers of the
-innermost lanes stand three to a row between the pins and the centre line. Behind the
-tree, whose setup repair takes out some 1,300 placement buffers, 2 edges remain, one
-track each and within the full capacity, in the gcells that slice 3's inner top
-corner cuts in half. Nothing overflows in the centre channel, the stacked channels
-or the tile strips.
+Global routing leaves one gcell edge one track over the router's adjusted capacity,
+within the full capacity, both before the tree and behind it. Behind the tree it lies
+under the VDD strap of an M7 pair in the bottom turn, whose via stacks close part of
+the gcell's horizontal tracks. Over the last five runs one such edge has stayed, at a
+different place each time: at a slice's inner corner, beside the centre pair or beside
+another pair's stacks. Detailed routing has not been started.
 
 Size
 ~~~~
 
 The spine's synthesis gives 7,779 cells of its own (3,730 flip-flops, 1,292.9 um2)
-beside the eight slices. Behind the tree the top holds 20,407 cells without taps and
-end caps, in 2,894.6 um2 with them: 4,782 port buffers, 6,199 buffers of repair,
-most of them repeaters on the turns' long runs and the scan enable's tree, 1,498
-hold cells, 125 clock buffers and the synthesized logic with its scan flip-flops.
-This is about 1,400 more than the 19,000 planned for the top.
+beside the eight slices. Behind the tree the top holds 17,834 cells without taps and
+end caps, in 2,754.0 um2 with them: 4,769 port buffers, 4,613 buffers of repair,
+most of them repeaters on the turns' long runs and the scan enable's tree, 481 clock
+buffers, 167 hold cells and the synthesized logic with its scan flip-flops. This is
+close to the 19,000 planned for the top.

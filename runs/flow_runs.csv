@@ -21,12 +21,16 @@ slice_cts_route,detailed route,0.027,0.000,0.008,,0,3507.0
 slice_signoff_first,sign-off,0.032,0.000,0.008,,0,3484.4
 spine_scan_turns,placement,0.176,0.000,,,,2708.2
 spine_scan_turns,global route,0.176,0.000,,14 gcell edges (14 tracks),,2708.2
-spine_clock_tree,placement,0.176,0.000,,,,2776.2
-spine_clock_tree,global route,0.180,0.000,,10 gcell edges (10 tracks),,2750.3
-spine_clock_tree,clock tree,-0.063,-1.304,0.000,,,2752.7
-spine_clock_tree,global route,-0.042,-0.474,0.001,2 gcell edges (2 tracks),,2894.6
+spine_clock_tree_provisional,placement,0.176,0.000,,,,2776.2
+spine_clock_tree_provisional,global route,0.180,0.000,,10 gcell edges (10 tracks),,2750.3
+spine_clock_tree_provisional,clock tree,-0.063,-1.304,0.000,,,2752.7
+spine_clock_tree_provisional,global route,-0.042,-0.474,0.001,2 gcell edges (2 tracks),,2894.6
 slice_power_grid,placement,0.058,0.000,,,,3247.9
 slice_power_grid,clock tree,0.017,0.000,-0.001,,,3479.0
 slice_power_grid,global route,0.003,0.000,-0.001,52 gcell edges (52 tracks),,3500.0
 slice_power_grid,detailed route,0.022,0.000,0.006,,0,3500.0
 slice_signoff_second,sign-off,0.042,0.000,0.004,,0,3477.9
+spine_clock_tree,placement,0.184,0.000,,,,2702.1
+spine_clock_tree,global route,0.184,0.000,,1 gcell edges (1 tracks),,2709.7
+spine_clock_tree,clock tree,-0.007,-0.035,0.000,,,2737.9
+spine_clock_tree,global route,0.015,0.000,0.007,1 gcell edges (1 tracks),,2754.0

@@ -79,6 +79,48 @@ set row_halo_y [expr {$stacked_channel / 2 + $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
+# tap columns in the turns
+# Counted from the core's edge, the tap column nearest the centre line between the
+# columns fell 6.4 um east of it, among the registers of the bottom turn's innermost
+# lanes, while the top turn's mouth had none. The taps of the rows that cross the
+# whole core are shifted so that a column stands on that line, which makes them
+# symmetric about it like the strap grid. The gaps between columns stay as they were.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set centre_dbu [expr {round(($west_x + $east_x + $slice_width) / 2 * $dbu)}]
+set full_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [$core xMin] && [$box dx] > 0.9 * [$core dx]} {
+    dict set full_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set turn_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} continue
+  set cell [$inst getBBox]
+  if {![dict exists $full_rows [$cell yMin]]} continue
+  lassign [dict get $full_rows [$cell yMin]] row_low row_high
+  if {[$cell xMin] == $row_low || [$cell xMax] == $row_high} continue
+  lappend turn_taps $inst
+}
+set nearest ""
+foreach inst $turn_taps {
+  set offset [expr {$centre_dbu - ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  if {$nearest eq "" || abs($offset) < abs($nearest)} {
+    set nearest $offset
+  }
+}
+set shift [expr {int(round(double($nearest) / $site_width)) * $site_width}]
+foreach inst $turn_taps {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+}
+puts [format "floorplan: %d taps of the turns moved by %.3f um onto the centre line" [llength $turn_taps] [expr {$shift / double($dbu)}]]
+
 source $block_dir/pins.tcl
 source $block_dir/pdn.tcl
 

@@ -75,9 +75,9 @@ set turn_tracks_per_um [expr {$m2_share * $m2_free / $row_height
                               + $upper_share * (1.0 / [track_pitch M4] - $stack_closed)
                               + $upper_share * (1.0 / [track_pitch M6] - $stack_closed)}]
 # Other nets cross the centre line too, and a lane that changes layer there takes a
-# track on both layers: at the global route of the nested turns the centre line
-# carried 1,996 wires for 1,848 lanes.
-set crossing_overhead 1.08
+# track on both layers: with the turn banks scanned, the centre line of the top turn
+# carried 2,051 wires at global routing for 1,848 lanes.
+set crossing_overhead 1.11
 set turn_height [snap_up [expr {$crossing_overhead * $ring_lanes / $turn_tracks_per_um}] $row_height]
 
 # Each tile port gets a buffer between the die edge and the slice. The strip beside

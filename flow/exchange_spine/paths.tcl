@@ -63,6 +63,10 @@ foreach {name options} $details {
 }
 close $handle
 
+if {[info exists ::env(TREE_BUILT)]} {
+  source $block_dir/latency.tcl
+}
+
 if {[info exists ::env(CONGESTION_REPORT)]} {
   source $block_dir/congestion.tcl
 }

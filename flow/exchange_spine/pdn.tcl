@@ -33,13 +33,15 @@ define_pdn_grid -name spine -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 pairs cross the slices' M6 straps and every row of the top. Their pitch is 18
-# steps of the 0.576 um grid, so over a slice they also cross at the same places in
-# both orientations.
+# M7 pairs cross the slices' M6 straps and every row of the top. One pair stands on
+# the centre line between the columns, so that both turns' mouths see the same straps
+# beside the innermost ring pins, and no pair stands right over those of slice 7.
 set m7_width 0.544
 set m7_spacing 0.576
 set m7_pitch 10.368
-set m7_offset 2.0
+set centre_line [expr {($west_x + $east_x + $slice_width) / 2}]
+set m7_offset [expr {fmod($centre_line - ($m7_width + $m7_spacing) / 2 - $core_margin, $m7_pitch)}]
+set m7_offset [expr {round($m7_offset * $dbu) / double($dbu)}]
 add_pdn_stripe -grid spine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 set m8_width 1.6

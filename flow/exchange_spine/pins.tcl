@@ -62,24 +62,27 @@ set top_ports [concat \
   [bus_range scan_in $slice_chains [expr {2 * $slice_chains - 1}]] \
   [bus_range scan_out $slice_chains [expr {2 * $slice_chains - 1}]]]
 
-# Pins take every second track of M3 and M5 over about the width of the centre
-# channel, so that the channel's wires rise straight to them. Spread over twice that
-# width, the chain wires of the west column fanned out at the channel's mouth, across
-# the top turn's innermost lanes and their registers.
-set top_spread 1.0
-set top_per_um [expr {1.0 / (2 * [track_pitch M3]) + 1.0 / (2 * [track_pitch M5])}]
-set top_span [expr {$top_spread * [llength $top_ports] / $top_per_um}]
-set top_low [expr {$die_width / 2 - $top_span / 2}]
-set top_high [expr {$die_width / 2 + $top_span / 2}]
+# Pins take the M3 and M5 tracks over the width of the centre channel, so that the
+# channel's wires rise straight to them. Spread over twice that width, the chain wires
+# of the west column fanned out at the channel's mouth, across the top turn's innermost
+# lanes and their registers. On every second track they still reached 1.1 um over
+# slice 3, and those chain wires jogged round its inner top corner, where the gcells
+# that the slice's edge cuts in half overflowed, so the pins take every track.
+set channel_margin 0.5
+set top_low [expr {$west_x + $slice_width + $channel_margin}]
+set top_high [expr {$east_x - $channel_margin}]
 
+# No pin stands under the M7 pair on the centre line, whose via stacks leave few
+# vertical tracks below it. A port wire there overflowed them beside the controller.
+set centre_line [expr {($west_x + $east_x + $slice_width) / 2}]
+set pair_reach [expr {0.544 + 0.576 / 2 + 0.1}]
 set top_slots {}
 foreach layer {M3 M5} {
   set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
-  set count 0
   foreach track $tracks {
     set position [expr {$track / double($dbu)}]
     if {$position < $top_low || $position > $top_high} continue
-    if {[incr count] % 2 == 0} continue
+    if {abs($position - $centre_line) < $pair_reach} continue
     lappend top_slots [list $position $layer]
   }
 }

@@ -11,13 +11,31 @@ buffer_ports -buffer_cell $port_buffer_cell
 
 source $block_dir/turns.tcl
 
+# scan clock controller
+# The controller is laid by the clock ports at the top edge, so that its capture gate,
+# its falling-edge flops and the xclk multiplexer stand at the root of the xclk tree,
+# and the slices and turn banks hang below the multiplexer. Left to the placer, its
+# cells spread up to 160 um down the centre channel after their loads.
+set controller_depth 3.0
+set port_box [[$block findBTerm xclk] getBBox]
+set controller_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set controller_y [expr {[[$block getCoreArea] yMax] - int($controller_depth * $dbu)}]
+set controller_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_scan_clock_controller.* [$inst getName]]} {
+    lay_near $inst $controller_x $controller_y
+    incr controller_cells
+  }
+}
+puts "place: $controller_cells cells of the scan clock controller by the xclk port"
+
 flow_hook place
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The gates beside the turn registers may be sized now, and legalizing keeps them there.
-foreach neighbour $turn_neighbours {
-  $neighbour setPlacementStatus PLACED
+# The cells laid by hand may be sized now, and legalizing keeps them near.
+foreach cell $laid_cells {
+  $cell setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement

@@ -1,8 +1,26 @@
 set design_top exchange_spine
 
+# slice timing views
+# Each corner takes the slice's own view of that corner, so that hold at FF sees the
+# slice's fast clock to output.
+if {[info exists ::env(CORNERS)]} {
+  foreach corner $::env(CORNERS) {
+    read_liberty -corner $corner $::env(SLICE_[string toupper $corner]_LIB)
+  }
+} else {
+  read_liberty $::env(SLICE_SS_LIB)
+}
+
 # routing: M1 to M7, clocks on M4 and up; M8 and M9 carry power alone
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Global routing keeps a fifth of M4 and less of M6 back for the detailed router, not
+# a quarter. These carry the turns' straight lanes, and M6 reaches no cell pin, so the
+# lanes need little of the reserve. The last edges over their capacity, one track each,
+# lay where a slice's inner corner cuts a gcell in half and beside the M7 pairs' via
+# stacks. The turn height still counts a quarter.
+set routing_adjustments {M4 0.20 M6 0.15}
 
 # The slow-corner sizes of repair keep to cells that scan and routing can use.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
@@ -28,3 +46,35 @@ set scan_phase_clocks {
 set scan_partitions {{u_turn_top.* exchange_*} {u_turn_bottom.*}}
 set scan_chain_tails {51 {apb_reset_n* u_apb_fanout.*}}
 
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_leaf_buffer BUFx4_ASAP7_75t_R
+set clock_max_skew 20
+set clock_max_slew 60
+# Where hardened blocks with clock tree delays in their models cover much of the core,
+# the tree builder gives every level above the registers double width and spacing. Its
+# leaf nets of the bottom bank then overflowed M7 along slice 7's edge, at the foot of
+# the centre channel, so only the upper half of the tree takes the rule.
+set clock_ndr half
+
+# hold, repaired at SS and FF in one session
+# On routed wires the repair also pads every end that meets hold within its allowance
+# for coupling, which no mode of sign-off times. At the global route that took some
+# 1,800 cells in each mode, mostly on the tile inputs, so the margin there is just
+# under zero, which leaves that padding out. The placement's estimate keeps 5 ps.
+set placed_hold_margin 5
+set hold_margin -0.01
+# Hold repair may also take the kit's delay cells, which give two to three times the
+# delay of a BUFx2 in the same area. In BUFx2 cells alone, the tile inputs' hold paths,
+# padded for the spread of a tree of some 560 ps, took 7.9% of the top's cell area.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# detailed routing, M2 to M7
+set route_bottom_layer M2
+set route_top_layer M7
+set route_time_limit 5400
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,10 +5,13 @@ SPINE_FLOW := flow/$(SPINE)
 # slice views, from the slice's abstract
 SLICE_LEF ?= $(SLICE_ABSTRACT).lef
 SLICE_LIB ?= $(SLICE_ABSTRACT)_ss.lib
+SLICE_FF_LIB ?= $(SLICE_ABSTRACT)_ff.lib
 SLICE_PLACED_DEF ?= $(SLICE_OUT)/4_place.def
 
 # stages
-SPINE_ENV = BLOCK_DIR=$(SPINE_FLOW) FLOW_SDC=$(SPINE_SDC) BLOCK_LEFS=$(SLICE_LEF) BLOCK_LIBS=$(SLICE_LIB)
+# The spine's setup reads the slice's timing views itself, one for each corner.
+SPINE_ENV = BLOCK_DIR=$(SPINE_FLOW) FLOW_SDC=$(SPINE_SDC) BLOCK_LEFS=$(SLICE_LEF) BLOCK_LIBS= \
+  SLICE_SS_LIB=$(SLICE_LIB) SLICE_FF_LIB=$(SLICE_FF_LIB)
 SPINE_COMMON := $(COMMON_FLOW) $(SPINE_FLOW)/setup.tcl $(SLICE_LEF) $(SLICE_LIB) $(SPINE_SDC)
 
 SPINE_FLOORPLAN := $(addprefix $(SPINE_FLOW)/,floorplan.tcl outline.tcl pins.tcl pdn.tcl)
@@ -49,13 +52,75 @@ $(SPINE_OUT)/5_groute.paths.txt: $(call stamp,$(SPINE_OUT)/5_groute.odb $(SPINE_
 	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/5_groute.odb STAGE_OUT=$(SPINE_OUT)/5_groute \
 	  TIMING_GUIDES=$(SPINE_OUT)/5_groute.guide CONGESTION_REPORT=$(SPINE_OUT)/5_groute.congestion.rpt)
 
+# clock tree, hold, routing and the final layout, at SS and FF
+# The tree is built in the flow's constraints, and setup and hold are then repaired in
+# the shift and then the functional constraints, since a repair in one mode takes away
+# buffers that only the other needs and the functional paths are the tighter ones. A
+# last pass mends hold in shift alone. Behind the global route setup and hold are
+# repaired in the functional mode and hold in shift, and detailed routing repairs in
+# the functional mode.
+SPINE_CORNERS := CORNERS="ss ff"
+SPINE_TREE := TREE_BUILT=1 $(SPINE_CORNERS)
+SPINE_STAGE_FLOW := $(SPINE_COMMON) $(SLICE_FF_LIB) flow/common/reports.tcl
+SPINE_SHIFT_SDC ?= constraints/$(SPINE)_shift.sdc
+$(SPINE_OUT)/6_cts.odb: $(call stamp,$(SPINE_OUT)/5_groute.odb $(SPINE_FLOW)/cts.tcl $(SPINE_STAGE_FLOW))
+	$(call run_layout,$(SPINE_FLOW)/cts.tcl,$(SPINE_OUT)/6_cts.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/5_groute.odb STAGE_OUT=$(SPINE_OUT)/6_cts $(SPINE_CORNERS))
+$(SPINE_OUT)/6_shift.odb: $(call stamp,$(SPINE_OUT)/6_cts.odb $(SPINE_FLOW)/mode_repair.tcl $(SPINE_SHIFT_SDC) $(SPINE_STAGE_FLOW))
+	$(call run_layout,$(SPINE_FLOW)/mode_repair.tcl,$(SPINE_OUT)/6_shift.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_SHIFT_SDC) STAGE_IN=$(SPINE_OUT)/6_cts.odb STAGE_OUT=$(SPINE_OUT)/6_shift $(SPINE_TREE))
+$(SPINE_OUT)/6_func.odb: $(call stamp,$(SPINE_OUT)/6_shift.odb $(SPINE_FLOW)/mode_repair.tcl $(SPINE_FUNC_SDC) $(SPINE_STAGE_FLOW))
+	$(call run_layout,$(SPINE_FLOW)/mode_repair.tcl,$(SPINE_OUT)/6_func.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/6_shift.odb STAGE_OUT=$(SPINE_OUT)/6_func $(SPINE_TREE))
+$(SPINE_OUT)/6_hold.odb: $(call stamp,$(SPINE_OUT)/6_func.odb flow/common/hold.tcl $(SPINE_SHIFT_SDC) $(SPINE_STAGE_FLOW))
+	$(call run_layout,flow/common/hold.tcl,$(SPINE_OUT)/6_hold.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_SHIFT_SDC) STAGE_IN=$(SPINE_OUT)/6_func.odb STAGE_OUT=$(SPINE_OUT)/6_hold $(SPINE_TREE))
+$(SPINE_OUT)/7_groute.odb: $(call stamp,$(SPINE_OUT)/6_hold.odb $(SPINE_FLOW)/groute.tcl $(SPINE_FUNC_SDC) $(SPINE_SHIFT_SDC) $(SPINE_STAGE_FLOW))
+	$(call run_layout,$(SPINE_FLOW)/groute.tcl,$(SPINE_OUT)/7_groute.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) HOLD_SDC=$(SPINE_SHIFT_SDC) STAGE_IN=$(SPINE_OUT)/6_hold.odb \
+	  STAGE_OUT=$(SPINE_OUT)/7_groute $(SPINE_TREE))
+$(SPINE_OUT)/8_route.odb: $(call stamp,$(SPINE_OUT)/7_groute.odb flow/common/droute.tcl $(SPINE_FUNC_SDC) $(SPINE_STAGE_FLOW))
+	$(call run_layout,flow/common/droute.tcl,$(SPINE_OUT)/8_route.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/7_groute.odb STAGE_OUT=$(SPINE_OUT)/8_route \
+	  STAGE_GUIDES=$(SPINE_OUT)/7_groute.guide $(SPINE_TREE))
+$(SPINE_OUT)/final.odb: $(call stamp,$(SPINE_OUT)/8_route.odb flow/common/final.tcl $(SPINE_STAGE_FLOW))
+	$(call run_layout,flow/common/final.tcl,$(SPINE_OUT)/final.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/8_route.odb STAGE_OUT=$(SPINE_OUT)/final $(SPINE_TREE))
+
+# path groups and xclk latency behind the tree
+SPINE_PATHS := $(SPINE_FUNC_SDC) $(SPINE_FLOW)/paths.tcl $(SPINE_FLOW)/latency.tcl
+$(SPINE_OUT)/6_hold.paths.txt: $(call stamp,$(SPINE_OUT)/6_hold.odb $(SPINE_PATHS))
+	$(call run_layout,$(SPINE_FLOW)/paths.tcl,$(SPINE_OUT)/6_hold.paths.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/6_hold.odb STAGE_OUT=$(SPINE_OUT)/6_hold $(SPINE_TREE))
+$(SPINE_OUT)/7_groute.paths.txt: $(call stamp,$(SPINE_OUT)/7_groute.odb $(SPINE_PATHS) $(SPINE_FLOW)/congestion.tcl)
+	$(call run_layout,$(SPINE_FLOW)/paths.tcl,$(SPINE_OUT)/7_groute.paths.log,\
+	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/7_groute.odb STAGE_OUT=$(SPINE_OUT)/7_groute $(SPINE_TREE) \
+	  TIMING_GUIDES=$(SPINE_OUT)/7_groute.guide CONGESTION_REPORT=$(SPINE_OUT)/7_groute.congestion.rpt)
+
+# timing of a stage in one mode at SS and FF: spine_timing STAGE MODE ESTIMATE
+define spine_timing
+$(SPINE_OUT)/$(1).$(2).timing.txt: $(call stamp,$(SPINE_OUT)/$(1).odb constraints/$(SPINE)_$(2).sdc flow/common/timing.tcl)
+	$$(call run_layout,flow/common/timing.tcl,$(SPINE_OUT)/$(1).$(2).log,\
+	  $(SPINE_ENV) FLOW_SDC=constraints/$(SPINE)_$(2).sdc STAGE_IN=$(SPINE_OUT)/$(1).odb \
+	  STAGE_OUT=$(SPINE_OUT)/$(1).$(2) $(SPINE_TREE) $(3))
+endef
+$(foreach mode,func shift,$(eval $(call spine_timing,6_hold,$(mode),)))
+$(foreach mode,func shift,$(eval $(call spine_timing,7_groute,$(mode),TIMING_ROUTED=1 TIMING_GUIDES=$(SPINE_OUT)/7_groute.guide)))
+$(foreach mode,func shift,$(eval $(call spine_timing,final,$(mode),TIMING_EXTRACTED=1)))
+spine_stage_timing = $(foreach mode,func shift,$(SPINE_OUT)/$(1).$(mode).timing.txt)
+
 .PHONY: spine-floorplan spine-scan spine-place spine-stitch spine-groute spine-paths spine-images
+.PHONY: spine-cts spine-groute-cts spine-route spine-final
 spine-floorplan: $(SPINE_OUT)/2_floorplan.odb
 spine-scan: $(SPINE_OUT)/3_scan.odb
 spine-place: $(SPINE_OUT)/4_place.odb
 spine-stitch: $(SPINE_OUT)/4_stitch.odb
 spine-groute: $(SPINE_OUT)/5_groute.odb
 spine-paths: $(SPINE_OUT)/4_place.paths.txt $(SPINE_OUT)/5_groute.paths.txt
+spine-cts: $(SPINE_OUT)/6_hold.odb $(SPINE_OUT)/6_hold.paths.txt $(call spine_stage_timing,6_hold)
+spine-route: $(SPINE_OUT)/8_route.odb $(SPINE_OUT)/7_groute.paths.txt $(call spine_stage_timing,7_groute)
+spine-groute-cts: $(SPINE_OUT)/7_groute.odb $(SPINE_OUT)/7_groute.paths.txt $(call spine_stage_timing,7_groute)
+spine-final: $(SPINE_OUT)/final.odb $(call spine_stage_timing,final)
 
 # pictures
 runs/spine_floorplan.png: $(call stamp,$(SPINE_OUT)/4_place.odb $(SPINE_FLOW)/image.tcl $(SPINE_FLOW)/spine.mk)

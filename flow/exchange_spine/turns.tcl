@@ -114,7 +114,18 @@ proc lay_bank {bank upstream} {
   global block reserve
   set edge [$upstream getBBox]
   set die [$block getDieArea]
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  # The columns' centre line lies 63 nm west of the die's, since the east edge gap is
+  # rounded up to the grid. A lane's downstream pin is the mirror of its upstream pin
+  # about the columns' line.
+  set west_edge [$die xMax]
+  set east_edge [$die xMin]
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] isBlock]} {
+      set west_edge [expr {min($west_edge, [[$slice getBBox] xMin])}]
+      set east_edge [expr {max($east_edge, [[$slice getBBox] xMax])}]
+    }
+  }
+  set centre [expr {($west_edge + $east_edge) / 2}]
 
   # registers by the distance of their pin from the centre line, innermost first
   set registers {}
@@ -206,7 +217,7 @@ proc lay_bank {bank upstream} {
       $neighbour setOrient [dict get $orients $y]
       $neighbour setLocation $next $y
       $neighbour setPlacementStatus FIRM
-      lappend ::turn_neighbours $neighbour
+      lappend ::laid_cells $neighbour
       incr next [[$neighbour getMaster] getWidth]
     }
     if {$next > $x + $reserve} {
@@ -266,8 +277,13 @@ proc lay_at_loads {inst output} {
   if {![llength $xs]} {
     return 0
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lay_near $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return 1
+}
+
+# An instance is laid at the free place nearest x and y, in that row or the next ones.
+proc lay_near {inst x y} {
+  global block
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set row_y [[[lindex [$block getRows] 0] getBBox] yMin]
   set y [expr {$row_y + int(round(($y - $row_y) / double($row_height))) * $row_height}]
@@ -290,18 +306,17 @@ proc lay_at_loads {inst output} {
   $inst setOrient $orient
   $inst setLocation $spot $spot_y
   $inst setPlacementStatus FIRM
-  lappend ::turn_neighbours $inst
-  return 1
+  lappend ::laid_cells $inst
 }
 
-set turn_neighbours {}
+set laid_cells {}
 set turn_registers [lay_bank u_turn_top [$block findInst u_slice_3]]
 incr turn_registers [lay_bank u_turn_bottom [$block findInst u_slice_7]]
 set ring_lanes [expr {[llength [get_pins u_slice_0/ring_out_*]]}]
 if {$turn_registers != 2 * $ring_lanes} {
   error "turns: $turn_registers turn registers laid for [expr {2 * $ring_lanes}] lanes"
 }
-puts "turns: [llength $turn_neighbours] inverters and gates beside their registers"
+puts "turns: [llength $laid_cells] inverters and gates beside their registers"
 
 # clock gates and group multiplexers
 # Each clock gate is laid at the centre of the flops that it clocks, and each group
