@@ -7,9 +7,9 @@ Every layout run is a row of ``flow_runs.csv``: the stage it reached, worst and 
    :file: flow_runs.csv
    :header-rows: 1
 
-==============================  =========================================================
+==============================  ==========================================================
 Record                          Decision
-==============================  =========================================================
+==============================  ==========================================================
 ``flow_slice_first_place.rst``  first full-size slice, outline and first crossbar paths
 ``slice_place_density.rst``     density limits under the notch close the slice's timing
 ``spine_first_place.rst``       first top, turn heights from strap vias
@@ -21,4 +21,5 @@ Record                          Decision
 ``slice_power_grid.rst``        slice grid drawn from the drop map, chains stitched
 ``slice_signoff_second.rst``    whole sign-off of the rebuilt slice, one item open
 ``spine_scan_turns.rst``        turn banks stitched, turn overflow from 138 to 14 edges
-==============================  =========================================================
+``spine_clock_tree.rst``        top clock tree split at the controller, hold in every mode
+==============================  ==========================================================
