@@ -260,8 +260,9 @@ the crossbar shrinks by the square and the ring linearly, which puts the total
 near 170,000, so 8 is the nearest and is kept.
 
 Clock trees, hold repair and the routing repairs have since grown both levels. The
-routed slice holds 26,898 cells and the top 21,151 at its hold repair, 236,335 in
-all and 15.9% above 204,000 (``make check-targets``). The tile count was set once at
+routed slice holds 26,898 cells and the top 17,834 at global route behind its clock
+tree (run spine_clock_tree), 233,018 in all and 14.2% above 204,000
+(``make check-targets``). The tile count was set once at
 the first synthesis, as the specification requires, so the miss stands in
 ``signoff/pending`` with its figure.
 

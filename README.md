@@ -8,26 +8,27 @@ The design is **not signed off**. The slice is routed, stitched and through a wh
 
 ## Status
 
-Slice figures come from its whole sign-off run on commit 3de578d (`runs/slice_signoff_second.rst`, `runs/signoff.csv`). Top figures come from the flow's own timing at global route with ideal clocks (run spine_scan_turns, commit ec30c8f), so they are estimates until the top's routed sign-off. Bench, mutant and check figures come from CI on commit 3de578d.
+Slice figures come from its whole sign-off run on commit 3de578d (`runs/slice_signoff_second.rst`, `runs/signoff.csv`). Top figures come from the flow's own timing at global route behind its clock tree (run spine_clock_tree, commit 50f3d40), so they are estimates until the top's routed sign-off. Bench, mutant and check figures come from CI on commit 3de578d.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `xclk`, slice, every mode | 0.909 ns at SS, hold at SS and FF | setup +41.8 ps (func, SS), hold +3.5 ps (shift, FF) | slice sign-off |
-| `xclk`, top, flow constraints | 0.909 ns | +175.7 ps at global route, ideal clocks | run spine_scan_turns |
-| flat timing across the slices | no negative slack | hold -207 ps from the top turn into slice 4, with the top built against a slice view that had no clock tree | `scripts/flat_timing.tcl`, doc/verification.rst |
+| `xclk`, top, flow constraints | 0.909 ns, hold at SS and FF | setup +15.4 ps (func, SS), hold +7.1 ps (shift, FF), at global route behind the clock tree | run spine_clock_tree |
+| flat timing across the slices | no negative slack | hold -207 ps from the top turn into slice 4 on the earlier top of run spine_scan_turns, built against a slice view without clock tree; not rerun on the top of run spine_clock_tree | `scripts/flat_timing.tcl`, doc/verification.rst |
 | receive throughput | >= 100% | 100% | bench `workload` |
 | local latency | <= 3 cycles | 2 cycles | bench `workload` |
 | hop latency | exactly 1 cycle | 1 cycle | bench `workload` |
 | shift phase share | <= 27% of a slice's flip-flops | 26.1% (phase 0) | `scripts/check_floorplan` |
 | chain balance | within 2% in each slice | 51 chains of 50 or 51; the pclk chain of 27 misses | `scripts/check_floorplan`, doc/scan.rst |
-| hold buffers | < 8% of cell area | 4.2% slice, 4.9% top | `scripts/check_targets` |
-| SLVT cells | <= 28% | 0.26% slice, 1.7% top | `scripts/check_targets` |
+| hold buffers | < 8% of cell area | 4.2% slice, 0.47% top | `scripts/check_targets` |
+| SLVT cells | <= 28% | 0.26% slice, 1.6% top | `scripts/check_targets` |
 | slice starting utilization | 50% over the notched core | 49.6% | `scripts/check_floorplan` |
 | routing layers | slice M1 to M6, top M1 to M7 | held | slice sign-off, `scripts/check_floorplan` |
 | channels between slices | <= 12 um | 2.63 um stacked, 11.97 um centre | `scripts/check_floorplan` |
 | IR drop, slice | 0.6% at workload power | 0.49% VDD, 0.49% VSS | slice sign-off |
 | IR drop, top and shift | 1.8% top, 3% shift | not run | open |
-| size | about 204,000 placed cells | 236,335 (8 x 26,898 + 21,151), 15.9% over | `scripts/check_targets` |
+| global-route overflow | none before detailed routing | slice 52 gcell edges of one track after its tree, routed with no violation; top 1 edge | runs slice_power_grid, spine_clock_tree |
+| size | about 204,000 placed cells | 233,018 (8 x 26,898 + 17,834), 14.2% over | `scripts/check_targets` |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN (sdc), top not run | `signoff/pending` |
 
 Mutants caught: 30 of 30 and 20 of 20 at the slice, 26 of 30 and 14 of 20 at the top. RTL coverage over all bench runs: 100% of lines and branches. The slice's whole sign-off also passed gate-level simulation, equivalence, crossings, DRC against the stock rules and LVS.
