@@ -31,7 +31,7 @@ Slice figures come from its whole sign-off run on commit 3de578d (`runs/slice_si
 | size | about 204,000 placed cells | 233,018 (8 x 26,898 + 17,834), 14.2% over | `scripts/check_targets` |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN (sdc), top not run | `signoff/pending` |
 
-Mutants caught: 30 of 30 and 20 of 20 at the slice, 26 of 30 and 14 of 20 at the top. RTL coverage over all bench runs: 100% of lines and branches. The slice's whole sign-off also passed gate-level simulation, equivalence, crossings, DRC against the stock rules and LVS.
+Mutants caught: 30 of 30 and 20 of 20 at the slice, 26 of 30 and 15 of 20 at the top (CI on commit 735249a). RTL coverage over all bench runs: 100% of lines and branches. The slice's whole sign-off also passed gate-level simulation, equivalence, crossings, DRC against the stock rules and LVS.
 
 ## Layout of the repository
 
