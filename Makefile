@@ -210,12 +210,18 @@ gating-check:
 
 # the check must fail on a copy of the RTL whose drain window is one cycle short
 .PHONY: gating-check-selftest
+# each bad case must fail the check: a drain window cut short, and a lane enable that
+# one injection data gate ignores
+GATING_CASES := short_drain lane_enable_ignored
 gating-check-selftest:
-	rm -rf $(BUILD)/sim/short_drain && mkdir -p $(BUILD)/sim/short_drain
-	cp -r rtl tb $(BUILD)/sim/short_drain/
-	patch -s -d $(BUILD)/sim/short_drain -p1 < tests/cases/gating/short_drain.patch
-	cd $(BUILD)/sim/short_drain && ! ($(call run_sim,rtl/$(SPINE).f,tb/gating_check_tb.sv,gating_check_tb,gating_check.log))
-	grep -q 'GATING FAIL' $(BUILD)/sim/short_drain/gating_check.log
+	set -e; for case in $(GATING_CASES); do \
+	  rm -rf $(BUILD)/sim/$$case && mkdir -p $(BUILD)/sim/$$case; \
+	  cp -r rtl tb $(BUILD)/sim/$$case/; \
+	  patch -s -d $(BUILD)/sim/$$case -p1 < tests/cases/gating/$$case.patch; \
+	  (cd $(BUILD)/sim/$$case && ! ($(call run_sim,rtl/$(SPINE).f,tb/gating_check_tb.sv,gating_check_tb,gating_check.log))); \
+	  grep -q 'GATING FAIL' $(BUILD)/sim/$$case/gating_check.log; \
+	  echo "gating check fails on $$case as it must"; \
+	done
 
 # no control output of the spine is unknown after reset, in a four-state simulation
 .PHONY: four-state-check

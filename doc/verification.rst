@@ -22,11 +22,38 @@ errors     single-cycle valid error, clear and back-to-back reads, set and clear
 apb        back-to-back transfers to every slice and to the unmapped slice numbers               DR-1
 xreset     ``xrst_n`` alone in mid-traffic, first accepted transmit, reset during a clear        DR-6, DR-10
 preset     ``presetn`` alone, a transfer waiting through it, first access after it               DR-10
-scan       capture pulses, shift frames on ``shift_clk_out``, capture timing after a frame       DR-3
+scan       capture pulses, shift frames on ``shift_clk_out``, capture timing and reset release   DR-3
 random     two seeds of phases, lane writes, reads, clears, resets and selects mixed             all
 =========  ====================================================================================  ============
 
-The ``scan`` run also watches the receive outputs in scan mode. There the receive registers see ``xclk`` only as capture pulses, which come after the internal scan enable has fallen, and that falls one ``tclk`` cycle after the last phase of the frame. With the exchange phase open, eight shift windows end at every point of a frame, and after each one the outputs must change on exactly two ``xclk`` edges, none earlier than 4.5 ``tclk`` periods after the last rise of ``shift_clk_out``. The check looks at when the outputs change and not at their values, so it holds on a netlist with stitched chains as well.
+Scan run on netlists
+~~~~~~~~~~~~~~~~~~~~
+
+In scan mode the receive registers see ``xclk`` only as capture pulses. These come after the internal scan enable has fallen, which is one ``tclk`` cycle after the last phase of the frame, or 4.5 ``tclk`` periods after the last rise of ``shift_clk_out``. With the exchange phase open, the ``scan`` run ends eight shift windows (9 to 16 ``tclk`` edges long) at every point of a frame. After each one the receive outputs may change on at most two ``xclk`` edges and on none before that bound.
+
+Whether a capture pulse changes the receive outputs depends on the state that the shift left. The RTL has no chains, and in shift each of its registers loads its functional input, whereas a stitched netlist loads chain data into the reset, phase, drain, lane and valid registers. A capture pulse whose gates that data closes leaves the outputs as they were. The run therefore does not count output changes, and carries a reset through each capture instead. ``xrst_n`` falls with ``scan_en`` and rises at the bound above. The reset synchronizer is on no chain and is clocked only by the capture pulses, so after exactly two of them it has released, while the top's and the slices' reset registers, which load from it at each pulse, still hold reset. Every slice's ``LANE_EN`` is then written to ``0xff``, ``scan_mode`` falls, and every tile sends in every cycle to its own receiver. The state after the capture is thus the same on the RTL and on any netlist, and every ``tile_rx_valid`` must be low after the first four ``xclk`` edges and high after the fifth.
+
+=====  ==========================================================
+Edge   Register that changes
+=====  ==========================================================
+1      the top's reset register releases
+2      the slices' reset registers release
+3      the slices' ``exchange_phase`` registers rise
+4      the injection registers take the words
+5      the receive registers take them, ``tile_rx_valid`` rises
+=====  ==========================================================
+
+One capture pulse more or fewer moves the first word by one edge, and pulses before the release leave the synchronizer in reset and move it by two. ``tests/cases/scan/capture_faults.py`` edits the controller of a flattened final netlist from a sign-off run in three ways (one pulse, a third pulse, ``hold`` stuck low) and requires the ``scan`` run to fail on each in one of these checks. It prints every failure of the run (``+shown_failures``), since a wrong pulse count already fails the capture without a shift earlier in the run. On the final netlist of the top's whole sign-off (``python3 tests/cases/scan/capture_faults.py build/signoff_full/exchange_spine/gatesim/final OUT``, 10 minutes) each fault failed in all eight windows:
+
+==============  ======================================  ==================================================
+Fault           First words after the capture           Other capture checks
+==============  ======================================  ==================================================
+one pulse       none at edge 5, in all eight windows    none
+third pulse     at edge 4, in all eight windows         outputs changed on three edges after six windows
+``hold`` low    none at edge 5, in all eight windows    12 changes before the frame had ended
+==============  ======================================  ==================================================
+
+The run passes on the RTL and in both levels' gate-level runs from three random starts and from all ones: on the top's synthesized and final netlists with the slices in RTL (``signoff run signoff/exchange_spine.toml --only bench,gatesim``), and on the spine in RTL with the slice's synthesized netlist, and then its final netlist with stitched chains, in all eight places (``signoff run signoff/exchange_slice.toml --only gatesim``), each on the frozen layouts of both levels.
 
 Slice bench
 ~~~~~~~~~~~
@@ -50,20 +77,25 @@ Both benches end with ``BENCH PASS`` as their last line and stop with ``BENCH FA
 Own checks
 ----------
 
-=========================  ===========================================================================  ===========================================
-Check                      What it holds                                                                Failing case
-=========================  ===========================================================================  ===========================================
-``make gating-check``      every ring, turn, injection, select and receive gate pulses exactly once a   ``tests/cases/gating/short_drain.patch``,
-                           cycle of the phase and drain window and never in a compute-phase window      a drain window one cycle short
-``make four-state-check``  no control output of the spine (``tile_rx_valid``, ``apb_pready``,           ``tests/cases/four_state/clear_reset.patch``,
-                           ``apb_pslverr``, ``apb_prdata``, ``scan_out``, ``shift_clk_out``) is         clear requests without reset
-                           unknown after reset, through traffic, register reads and each reset alone
-``make check-floorplan``   utilization, keep-outs, pin sides, routing layers, phase shares and chains   ``tests/cases/floorplan/``
-``make scan-shift-check``  every chain of the stitched slice loads and unloads through the real         ``tests/cases/scan/swap_links.py``
-                           controller, with the rising edges of every group clock counted
-=========================  ===========================================================================  ===========================================
+===============================  ===========================================================================  =============================================
+Check                            What it holds                                                                Failing case
+===============================  ===========================================================================  =============================================
+``make gating-check``            every ring, turn, injection, select and receive gate pulses exactly once a   ``tests/cases/gating/short_drain.patch``,
+                                 cycle of the phase and drain window and never in a compute-phase window.     a drain window one cycle short.
+                                 In two more phases with complementary lane enables, the injection and        ``tests/cases/gating/lane_enable_ignored.patch``,
+                                 receive data gates of a disabled lane stay closed                            tile 4's injection data gate without its lane
+``make four-state-check``        no control output of the spine (``tile_rx_valid``, ``apb_pready``,           ``tests/cases/four_state/clear_reset.patch``,
+                                 ``apb_pslverr``, ``apb_prdata``, ``scan_out``, ``shift_clk_out``) is         clear requests without reset
+                                 unknown after reset, through traffic, register reads and each reset alone
+``make check-floorplan``         utilization, keep-outs, pin sides, routing layers, phase shares and chains   ``tests/cases/floorplan/``
+``make scan-shift-check``        every chain of the stitched slice loads and unloads through the real         ``tests/cases/scan/swap_links.py``
+                                 controller, with the rising edges of every group clock counted
+``make spine-scan-shift-check``  every chain of the stitched spine, turn chains and slice chains joined,      ``tests/cases/scan/swap_links.py`` and
+                                 loads and unloads through the top's controller, with the rising edges of     ``swap_slice_hops.py`` on the top's netlist
+                                 every group clock and of every slice's ``xclk`` port counted
+===============================  ===========================================================================  =============================================
 
-Each has a ``-selftest`` target that runs it on its failing case and passes only when the check fails there. The four-state check runs in the simulator with the kit's cell models and four-state values, with ``tile_rx_data`` left out, since data bits have no reset. Its failing case removes the reset of the clear requests: a valid bit without a reset would not serve, because its gate is open while reset is asserted and it is flushed with known values before the reset ends, whereas a clear request holds its own unknown value.
+Each has a ``-selftest`` target that runs it on its failing case and passes only when the check fails there. ``make gating-check-selftest`` runs only the first of the gating check's two cases. The second was applied in the same way by hand, and the check then failed on the 32 injection data gates of tile 4 in the lane phases and on nothing else. The spine's shift simulation and its failing case are described in the scan chapter (scan.rst). The four-state check runs in the simulator with the kit's cell models and four-state values, with ``tile_rx_data`` left out, since data bits have no reset. Its failing case removes the reset of the clear requests: a valid bit without a reset would not serve, because its gate is open while reset is asserted and it is flushed with known values before the reset ends, whereas a clear request holds its own unknown value.
 
 Coverage and mutants
 --------------------
@@ -74,14 +106,16 @@ Level and benches                   Mutants    Control mutants  Run
 slice, spine bench alone            26 of 30   14 of 20         sign-off ``bench,mutants`` before the slice bench
 slice, spine bench and slice bench  30 of 30   20 of 20         sign-off ``lock,design,bench,mutants``
 spine, spine bench                  26 of 30   14 of 20         sign-off ``bench,mutants`` before the capture check
+slice, spine bench and slice bench  30 of 30   20 of 20         sign-off ``mutants`` with the reset through captures
+spine, spine bench                  26 of 30   15 of 20         sign-off ``mutants`` with the reset through captures
 ==================================  =========  ===============  ==================================================
 
-With both benches the slice's run leaves no survivor. The spine bench alone now catches 29 of 30 and 18 of 20 of the slice's draw. Line and branch coverage over all runs of the spine bench is 100%. The spine's mutant run has not been repeated since the capture check was added.
+With both benches the slice's run leaves no survivor, also after the change to the ``scan`` run (``signoff run signoff/exchange_slice.toml --only mutants``, 5 minutes). The spine bench alone catches 29 of 30 and 18 of 20 of the slice's draw. Line and branch coverage over all runs of the spine bench is 100% (155 lines and 53 branches, ``signoff run signoff/exchange_spine.toml --only coverage`` after the change to the ``scan`` run). The spine's last run (``signoff run signoff/exchange_spine.toml --only mutants``, 21 minutes, on the tree that carries a reset through the scan run's captures) leaves mutants 3, 11, 20 and 22 of the whole draw and 92, 94, 96, 97 and 107 of the control draw. It catches 109 in the ``scan`` run, both with receive outputs that change before the frame has ended and with first words two edges late.
 
 Survivors
 ---------
 
-A survivor gets a better test where a port shows it. The rows below give the survivors of the two levels' runs before the slice bench and the capture check were added, and what catches each now.
+A survivor gets a better test where a port shows it. The rows below give the survivors of the two levels' runs before the slice bench and the capture check were added, with the spine's mutants numbered as in its last run, and what catches each now.
 
 ======  ==========================================================  ==================================================================================
 Mutant  Change                                                      Caught by, or why not
@@ -93,16 +127,18 @@ Mutant  Change                                                      Caught by, o
                                                                     ports in any mode that the spine bench may check. Caught on the same line by
                                                                     the slice bench ``shift`` (APB read on phase 0) and, on a netlist, by the
                                                                     scan shift simulation's edge count of the ``pclk`` group
-19      spine: group 3 mux shift input stuck at 0 in slice 5        only in shift. Slice bench ``shift`` on the same line, scan shift simulation
-21      spine: select gate test enable stuck at 0 in slice 0        only in shift with the gates closed. Slice bench ``shift`` (selects changed
+20      spine: group 3 mux shift input stuck at 0 in slice 5        only in shift. Slice bench ``shift`` on the same line, scan shift simulation
+22      spine: select gate test enable stuck at 0 in slice 0        only in shift with the gates closed. Slice bench ``shift`` (selects changed
                                                                     between shift windows), scan shift simulation through the select chains
 11      spine: one injection data gate enable stuck at 1            data of a word whose valid bit is low, which the specification leaves free at
                                                                     the spine's ports. ``make gating-check`` sees the gate pulse in the compute
                                                                     phase, and the slice bench sees ``ring_out`` change
 97      spine: a tile's injection data enable stuck at 1            as 11
-94      spine: lane enable stuck at 1 in an injection data enable   data of a disabled lane, valid low, free at the spine's ports. The slice bench
-                                                                    (``lanes``) sees ``ring_out`` change while the lane is disabled. The gating
-                                                                    check disables no lane in its exchange window and does not catch it
+94      spine: lane enable stuck at 1 in an injection data enable   data of a disabled lane, valid low, free at the spine's ports. ``make
+                                                                    gating-check`` sees the gate pulse in its phases with the lane disabled
+                                                                    (``lane_enable_ignored.patch`` changes the same line), and the slice bench
+                                                                    (``lanes``) sees ``ring_out`` change. Sign-off counts benches alone, so the
+                                                                    mutant stays a survivor there
 96      spine: slice 5's ``exchange_phase`` without reset           the top's ``exchange_en`` register is cleared by the same reset one edge
                                                                     earlier, so the slice pin never sees a high level in reset and no spine port
                                                                     can show it. The slice bench (``resets``, ``exchange_en`` high through
@@ -110,7 +146,9 @@ Mutant  Change                                                      Caught by, o
 107     spine: top turn bank's ``exchange_phase`` stuck at 1        the turn bank's gates stay open, so it reloads words whose valid bits have
                                                                     drained, and the next slice's gated ring registers never take them. Only power
                                                                     is lost. ``make gating-check`` sees the turn gates pulse in the compute phase
-109     spine: controller ``hold`` stuck at 0                       spine bench ``scan``: capture pulses come before the frame has ended
+109     spine: controller ``hold`` stuck at 0                       spine bench ``scan``: the capture pulses come before the frame has ended and
+                                                                    before ``xrst_n`` is released, so the receivers' first words after the
+                                                                    capture arrive two edges late
 92      spine: ``scan_mode`` stuck at 1 in the reset of             none. It changes ``enable_seen`` only in the three ``xclk`` cycles after
         ``enable_seen``                                             ``scan_mode`` falls, while the stages flush. ``scan_mode`` is static, so
                                                                     no port sees it. The mutant stays a survivor
@@ -119,10 +157,8 @@ Mutant  Change                                                      Caught by, o
 Not verified yet
 ----------------
 
-* Gate-level runs of the benches on the routed netlists of slice and spine, which the flow does not build yet.
-* A scan shift simulation through the stitched spine, with the turn chains and the slices' chains joined. The slice-level run exists (scan.rst).
 * The slice bench's ``shift`` run on a netlist: it models functional loading in shift and does not apply once the scan multiplexers are in place.
-* The gating check with a lane disabled in the exchange window, which would catch mutant 94 at the spine.
+* Whether a shift followed by a capture gives the receive outputs the values that the chains and the capture define. Neither the bench nor the shift simulations compare captured data with a reference.
 
 Targets measured by the project
 -------------------------------

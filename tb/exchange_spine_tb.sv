@@ -12,7 +12,6 @@ module exchange_spine_tb;
   localparam int PLAN = 64;
   localparam int HISTORY = 32;
   localparam int LONGEST = 2 + RING_GROUPS + TURNS;
-  localparam int SHOWN_FAILURES = 40;
   localparam int APB_TIMEOUT = 40;
   localparam int WORKLOAD_CYCLES = 4000;
   localparam real WATCHDOG_NS = 100000.0;
@@ -84,6 +83,7 @@ module exchange_spine_tb;
   int unsigned seed = 1;
   real xclk_period = 0.909;
   int errors = 0;
+  int shown_failures = 40;
   longint checks = 0;
   bit judging = 1'b1;
   bit receive_judged = 1'b1;
@@ -183,7 +183,7 @@ module exchange_spine_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= SHOWN_FAILURES)
+    if (errors <= shown_failures)
       $display("BENCH FAIL %s (xclk cycle %0d, pclk cycle %0d, %0.3f ns)", message, cycle, pcycle, $realtime);
   endfunction
 
@@ -1304,7 +1304,7 @@ module exchange_spine_tb;
   endtask
 
   // shift frames
-  task automatic scan_window(int length, bit count_it);
+  task automatic scan_window(int length, bit count_it, bit with_reset);
     int earlier;
     int low;
     int high;
@@ -1317,7 +1317,20 @@ module exchange_spine_tb;
     scan_en = 1'b0;
     pulses_allowed = 1'b0;
     pulses_allowed_until = $realtime + 4.0 * TCLK_PERIOD;
-    repeat (24) @(posedge tclk);
+
+    // xrst_n is released where the internal scan enable falls, so that a capture pulse
+    // before that leaves the synchronizer in reset. No frame starts after the second
+    // tclk rise from here.
+    if (with_reset) begin
+      xrst_n = 1'b0;
+      repeat (2) @(posedge tclk);
+      #(0.1);
+      #(phase_rise_time + 4.5 * TCLK_PERIOD - $realtime);
+      xrst_n = 1'b1;
+      repeat (20) @(posedge tclk);
+    end else begin
+      repeat (24) @(posedge tclk);
+    end
     low = (length + 2) / 4 > 1 ? (length + 2) / 4 : 1;
     high = (length + 4) / 4;
     if (count_it) begin
@@ -1326,6 +1339,39 @@ module exchange_spine_tb;
         fail($sformatf("scan_en high for %0d tclk edges gave %0d frames, expected %0d to %0d",
                        length, pulse_count - earlier, low, high));
     end
+  endtask
+
+  // The shift leaves chain data in the reset, phase, drain and lane registers, so the
+  // capture pulses that reach the receive registers depend on the chains. The reset
+  // synchronizer is on no chain: after two pulses it has released and the reset registers
+  // behind it still hold reset, so every tile's own word first arrives at the fifth edge.
+  localparam int RELEASE_EDGES = 5;
+  localparam int RELEASE_WATCH = 8;
+
+  task automatic release_after_capture(int length);
+    logic [TILES-1:0] expected;
+    bit wrong = 1'b0;
+    pwait(4);
+    for (int j = 0; j < SLICES; j++)
+      apb_write(j << 8 | 8'h04, 32'hff);
+    apb_finish();
+
+    @(negedge xclk);
+    scan_mode = 1'b0;
+    for (int edge_number = 1; edge_number <= RELEASE_WATCH; edge_number++) begin
+      @(negedge xclk);
+      expected = edge_number >= RELEASE_EDGES ? '1 : '0;
+      checks++;
+      if (tile_rx_valid !== expected && !wrong) begin
+        wrong = 1'b1;
+        fail($sformatf("after a shift of %0d tclk edges and its capture, tile_rx_valid is %h at xclk edge %0d in func, expected the first words at edge %0d",
+                       length, tile_rx_valid, edge_number, RELEASE_EDGES));
+      end
+    end
+
+    @(negedge xclk);
+    scan_mode = 1'b1;
+    repeat (8) @(posedge tclk);
   endtask
 
   // capture mode
@@ -1398,7 +1444,7 @@ module exchange_spine_tb;
     repeat (8) @(posedge tclk);
     scan_watch = 1'b1;
     foreach (lengths[i])
-      scan_window(lengths[i], 1'b1);
+      scan_window(lengths[i], 1'b1, 1'b0);
 
     // raised again during a frame
     for (int gap = 1; gap <= 3; gap++) begin
@@ -1418,20 +1464,25 @@ module exchange_spine_tb;
       pulses_allowed_until = $realtime + 4.0 * TCLK_PERIOD;
       repeat (24) @(posedge tclk);
     end
-    // frames ending at each point, with the gates open so that a capture pulse shows
+    // frames ending at each point
     set_rates(100);
     phase_level = 1'b1;
     score_from = 32'h7fff_ffff;
-    capture_watch = 1'b1;
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = k % T;
     for (int length = 9; length <= 16; length++) begin
       earlier = capture_edges;
-      scan_window(length, 1'b0);
+      capture_watch = 1'b1;
+      scan_window(length, 1'b0, 1'b1);
+      capture_watch = 1'b0;
       checks++;
-      if (capture_edges - earlier != 2)
-        fail($sformatf("receive outputs changed on %0d xclk edges after a shift, expected the 2 capture pulses",
+      if (capture_edges - earlier > 2)
+        fail($sformatf("receive outputs changed on %0d xclk edges after a shift, expected at most the 2 capture pulses",
                        capture_edges - earlier));
+      release_after_capture(length);
     end
-    capture_watch = 1'b0;
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = -1;
     set_rates(0);
     phase_level = 1'b0;
 
@@ -1503,6 +1554,7 @@ module exchange_spine_tb;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("shown_failures=%d", shown_failures));
     random_state = random_state ^ {32'h0, seed} ^ (64'(seed) << 40);
     for (int k = 0; k < TILES; k++) begin
       tx_rate[k] = 0;

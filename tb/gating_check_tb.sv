@@ -3,16 +3,19 @@ package gating_check_pkg;
   localparam int IDLE = 0;
   localparam int EXCHANGE = 1;
   localparam int COMPUTE = 2;
+  localparam int LANES = 3;
 
   int window = IDLE;
   string gate_names [$];
   int exchange_edges [$];
   int compute_edges [$];
+  int lane_edges [$];
 
   function automatic int enlist(string name);
     gate_names.push_back(name);
     exchange_edges.push_back(0);
     compute_edges.push_back(0);
+    lane_edges.push_back(0);
     return gate_names.size() - 1;
   endfunction
 
@@ -21,16 +24,30 @@ package gating_check_pkg;
       exchange_edges[index]++;
     else if (window == COMPUTE)
       compute_edges[index]++;
+    else if (window == LANES)
+      lane_edges[index]++;
+  endfunction
+
+  function automatic bit contains(string name, string part);
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // ring, turn, injection, select and receive gates
   function automatic bit watched(string name);
     string units [5] = '{".u_ring.", ".u_injection.", ".u_crossbar.", ".u_select.", ".u_turn_"};
     foreach (units[u])
-      for (int i = 0; i + units[u].len() <= name.len(); i++)
-        if (name.substr(i, i + units[u].len() - 1) == units[u])
-          return 1'b1;
+      if (contains(name, units[u]))
+        return 1'b1;
     return 1'b0;
+  endfunction
+
+  // injection and receive data gates, which also follow their lane enable
+  function automatic bit lane_gated(string name);
+    return (contains(name, ".u_injection.g_tile[") || contains(name, ".u_crossbar.g_tile[")) &&
+           contains(name, ".u_data_gate.");
   endfunction
 
 endpackage
@@ -62,6 +79,8 @@ module gating_check_tb;
   localparam real XCLK_PERIOD = 0.909;
   localparam real PCLK_PERIOD = 10.0;
   localparam int WINDOW_CYCLES = 400;
+  localparam int LANE_WINDOW_CYCLES = 100;
+  localparam bit [7:0] LANE_PATTERN = 8'h5a;
 
   // the specified drain window, typed in so that a wrong package value is caught
   localparam int DRAIN_WINDOW = 12;
@@ -160,9 +179,20 @@ module gating_check_tb;
     repeat (cycles) @(posedge xclk);
   endtask
 
+  task automatic exchange_window(int cycles);
+    xwait(4);
+    @(negedge xclk);
+    exchange_en = 1'b1;
+    xwait(cycles);
+    @(negedge xclk);
+    exchange_en = 1'b0;
+    xwait(DRAIN_WINDOW + 20);
+  endtask
+
   int watched_gates = 0;
   int miscounted = 0;
   int toggling = 0;
+  int expected_lane_edges;
 
   initial begin
     xwait(80);
@@ -175,14 +205,22 @@ module gating_check_tb;
     traffic = 1'b1;
     xwait(20);
     window = EXCHANGE;
-    xwait(4);
-    @(negedge xclk);
-    exchange_en = 1'b1;
-    xwait(WINDOW_CYCLES);
-    @(negedge xclk);
-    exchange_en = 1'b0;
-    xwait(DRAIN_WINDOW + 20);
+    exchange_window(WINDOW_CYCLES);
     window = IDLE;
+
+    // two exchange phases with complementary lane enables, odd slices inverted, so that
+    // every lane of every slice is disabled in one of them
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < SLICES; j++)
+        apb_write(j << 8 | 8'h04, (pass + j) % 2 == 0 ? LANE_PATTERN : ~LANE_PATTERN);
+      xwait(10);
+      window = LANES;
+      exchange_window(LANE_WINDOW_CYCLES);
+      window = IDLE;
+    end
+    for (int j = 0; j < SLICES; j++)
+      apb_write(j << 8 | 8'h04, 32'hff);
+    xwait(10);
 
     // compute phase
     window = COMPUTE;
@@ -204,12 +242,18 @@ module gating_check_tb;
         $display("GATING FAIL %s pulsed %0d times for a phase of %0d cycles, expected %0d", gate_names[i],
                  exchange_edges[i], WINDOW_CYCLES, WINDOW_CYCLES + DRAIN_WINDOW);
       end
+      expected_lane_edges = (lane_gated(gate_names[i]) ? 1 : 2) * (LANE_WINDOW_CYCLES + DRAIN_WINDOW);
+      if (lane_edges[i] != expected_lane_edges) begin
+        miscounted++;
+        $display("GATING FAIL %s pulsed %0d times in two phases of %0d cycles with lanes disabled in one, expected %0d",
+                 gate_names[i], lane_edges[i], LANE_WINDOW_CYCLES, expected_lane_edges);
+      end
       if (compute_edges[i] != 0) begin
         toggling++;
         $display("GATING FAIL %s toggled %0d times in the compute phase", gate_names[i], compute_edges[i]);
       end
     end
-    $display("gating check: %0d gates watched, %0d with a wrong count in the exchange phase, %0d toggling in the compute phase",
+    $display("gating check: %0d gates watched, %0d with a wrong count in an exchange phase, %0d toggling in the compute phase",
              watched_gates, miscounted, toggling);
     if (watched_gates == 0 || miscounted != 0 || toggling != 0) begin
       $display("GATING FAIL");
