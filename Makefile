@@ -260,3 +260,4 @@ include flow/exchange_spine/spine.mk
 include mk/targets.mk
 include mk/ir.mk
 include mk/signoff.mk
+include mk/shift_timing.mk
