@@ -95,16 +95,17 @@ $(SLICE_OUT)/5_groute.func.timing.txt: $(call stamp,$(SLICE_OUT)/5_groute.odb $(
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_FUNC_SDC) STAGE_IN=$(SLICE_OUT)/5_groute.odb \
 	  STAGE_OUT=$(SLICE_OUT)/5_groute.func TIMING_ROUTED=1 TIMING_GUIDES=$(SLICE_OUT)/5_groute.guide)
 
-# abstract for the spine: LEF and one timing view a corner, from the routed slice
-# with extracted wires and the constraints without input drivers
+# abstract for the spine: LEF and one timing view a corner, from the routed slice with
+# its wires as sign-off extracts them (mk/signoff.mk) and the constraints without input
+# drivers
 SLICE_VIEWS_SDC ?= constraints/$(SLICE)_views.sdc
 SLICE_ABSTRACT := $(SLICE_OUT)/abstract/$(SLICE)
-SLICE_ABSTRACT_INPUTS := $(SLICE_OUT)/final.odb $(SLICE_VIEWS_SDC) flow/common/abstract.tcl flow/common/setup.tcl
+SLICE_ABSTRACT_INPUTS := $(SLICE_OUT)/final.odb $(SLICE_ABSTRACT).spef $(SLICE_VIEWS_SDC) flow/common/abstract.tcl flow/common/setup.tcl
 abstract_session = $(call run_layout,flow/common/abstract.tcl,$(SLICE_ABSTRACT)_$(1).log,\
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_VIEWS_SDC) STAGE_IN=$(SLICE_OUT)/final.odb TREE_BUILT=1 \
-	  ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_CORNER=$(1) CORNER_LIBS="$(2)" $(3))
-$(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT).spef $(SLICE_ABSTRACT)_ss.lib &: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
-	$(call abstract_session,ss,$(SS_LIBS),ABSTRACT_LEF=1)
+	  ABSTRACT_OUT=$(SLICE_ABSTRACT) ABSTRACT_PARASITICS=$(SLICE_ABSTRACT).spef ABSTRACT_CORNER=$(1) CORNER_LIBS="$(2)" $(3))
+$(SLICE_ABSTRACT).lef $(SLICE_ABSTRACT)_ss.lib &: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
+	$(call abstract_session,ss,$(SS_LIBS),ABSTRACT_LEF=$(SLICE_ABSTRACT).lef)
 $(SLICE_ABSTRACT)_ff.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 	$(call abstract_session,ff,$(FF_LIBS),)
 $(SLICE_ABSTRACT)_tt.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))

@@ -1,6 +1,8 @@
 # Read alone, this is the flow's file. scan_mode and scan_en then stay free, so the turn
 # registers see both xclk and their shift phase, and both kinds of path get repaired. The
-# mode files set constraint_mode and read this one.
+# mode files set constraint_mode and read this one. The views mode is the flow's without
+# the drivers at the inputs, which would otherwise be counted into every arc of the
+# timing views.
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
@@ -70,7 +72,9 @@ if {$constraint_mode in {func capture}} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$constraint_mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
@@ -116,7 +120,7 @@ port_delay input $pclk_side 0 [expr {0.50 * $pclk_period}] [get_ports {apb_psel 
 port_delay output $pclk_side 0 [expr {0.50 * $pclk_period}] [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # The tester changes scan_en on the falling edge of tclk. It is timed where no mode holds it.
-if {$constraint_mode in {func flow}} {
+if {$constraint_mode in {func flow views}} {
   port_delay input tclk 0 [expr {0.50 * $tclk_period}] [get_ports scan_en]
 }
 
@@ -162,7 +166,7 @@ set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # scan enable
-if {$constraint_mode eq "flow"} {
+if {$constraint_mode in {flow views}} {
   # The internal scan enable falls three falling xclk edges ahead of the first capture
   # pulse, and is constant in every sign-off mode. Its spread into the functional clocks
   # is bounded here to three xclk periods.

@@ -133,6 +133,30 @@ set_false_path -to $synchronizers
 
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $out.check_setup.txt
 
+# reference of the port budgets
+# The budgets count from the mean xclk arrival at the registers. The top's own timing
+# leaves hardened blocks out of that mean, and this run takes every register, so the
+# top's port slack differs from the flat slack by the gap between the two means.
+if {$top_tree && [llength [info commands ::clock_arrival::measure]]} {
+  lassign [::clock_arrival::measure xclk] name pins means
+  set top {}
+  set slices {}
+  dict for {pin corners} $pins {
+    if {[string match u_slice_* [get_full_name $pin]]} {
+      lappend slices [lindex $corners 1]
+    } else {
+      lappend top [lindex $corners 1]
+    }
+  }
+  if {[llength $top] && [llength $slices]} {
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top] * 1e12}]
+    set slice_mean [expr {[tcl::mathop::+ {*}$slices] / [llength $slices] * 1e12}]
+    set all_mean [expr {([tcl::mathop::+ {*}$top] + [tcl::mathop::+ {*}$slices]) / ([llength $top] + [llength $slices]) * 1e12}]
+    note [format "mean xclk arrival %.1f ps at the top's %d registers, %.1f ps at the slices' %d, %.1f ps at all" \
+      $top_mean [llength $top] $slice_mean [llength $slices] $all_mean]
+  }
+}
+
 # worst slack of the whole spine
 proc worst_path {delay} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
