@@ -414,35 +414,88 @@ after routing.
 Power grid
 ~~~~~~~~~~
 
+The top's grid is sized from the current that it carries. At the workload the spine
+draws 210 mW at TT (whole sign-off of the first routed top), 0.30 A on each rail, of
+which the eight slices take 186 mW. The bumps alternate VDD and VSS on a 50 um grid
+centred on the die, five columns by seven rows, so 18 VDD bumps carry 16.7 mA each on
+average and 17 VSS bumps 17.6 mA. Over the slices, where 23.2 mW falls on 6,060 um2,
+a bump's share of 4,830 um2 draws about 26 mA. The specification gives the top 1.8% of
+0.7 V, 12.6 mV on each rail, and the slice 0.6%.
+
 ======  =================================  ========  ========  =========
 Layer   Use                                Width     Spacing   Pitch
 ======  =================================  ========  ========  =========
 M1, M2  rails of the top's rows            0.018 um  0.54 um
 M7      VDD and VSS pairs, one centred     0.544 um  0.576 um  10.368 um
-M8      pairs, power only                  1.6 um    1.6 um    25 um
-M9      pairs under the bump columns       1.6 um    1.6 um    25 um
+M7      three more pairs over each slice   0.544 um  0.576 um  2.592 um
+M8      alternating VDD and VSS            1.6 um    1.0 um    5.2 um
+M9      alternating VDD and VSS            1.6 um    1.0 um    5.2 um
 ======  =================================  ========  ========  =========
 
-The M7 pairs join the rails of the top's rows and, over each slice, its M6 straps,
-with a cut pitch of 0.078 um on V6. One pair stands on the line midway between the
-columns (118.881 um), so the grid is symmetric about it. Both turns' mouths then see
-the same straps, 3.8 um from the innermost ring pins, and a pair crosses a slice at
-the same places in both orientations. With the first pair 2 um from the core edge, a
-pair stood right over slice 7's innermost pins and the bottom turn's mouth
-overflowed. M8 joins M9 with a cut pitch of 0.114 um. The
-bumps alternate VDD and VSS on a 50 um grid centred on the die, five columns by
-seven rows, 18 VDD and 17 VSS. Each bump column sits on an M9 pair, VDD 1.6 um west
-and VSS 1.6 um east of the bump's centre, so every bump lands on a strap of its
-own net. The floorplan finds, by query, the strap of its own net under each bump and
-writes these points to ``build/flow/exchange_spine/2_floorplan.bumps.toml`` as the
-``[power]`` sources of sign-off.
+Most of the drop lies in the spread of each bump's current through M8 and M9. For a
+bump that feeds a disc of radius R from sources within r0 of its centre, the drop
+across a mesh of sheet resistance Rs is about I Rs (ln(R/r0) - 1/2) / 2 pi. With
+R = 39 um, r0 = 6 um and I = 26 mA, 7.5 mV needs Rs of no more than 1.3 ohm a square
+for each net. At 0.401 ohm a square (M7's value, since the kit gives M8 and M9 no
+resistance) each net must cover 31% of both layers. The kit limits a wire on M8 and M9
+to less than 2 um and asks 1 um between wide wires, so both layers carry 1.6 um
+straps, VDD and VSS in turn, 1 um apart. A crossing of two straps holds 196 V8 cuts at
+the 0.114 um pitch that the kit's wire rules pass, about 0.03 ohm.
 
-A rail reaches M7 through a stack of vias whose pads sit on the M3 to M6 tracks. A
-stack, with the fill round its pads, still closes 7 to 13 of the 26 horizontal
-tracks of its gcell, and every turn wire passes every pair near the centre line. In
-the turns each rail is therefore joined to every second M7 pair and the next rail of
-its net to the others, so half the gcells along a pair stay open and each rail is fed
-every 20.7 um. Rails cut short beside the slices keep all their stacks.
+Each bump is given to sign-off as the crossings of its own net's M8 and M9 straps that
+lie under its 16 um pad, five to nine points a bump, 136 for VDD and 127 for VSS. The
+floorplan finds them by query and writes them to
+``build/flow/exchange_spine/2_floorplan.bumps.toml`` as the ``[power]`` sources.
+
+Sign-off's solver feeds each slice at one point of each of its M6 supply straps, so the
+current runs along the 0.288 um strap, 1.32 ohm a micron, to the nearest M7 crossing.
+With the core grid's pairs alone that distance reached 5 um, and the straps held 12.6 mV
+of a 19.7 mV drop. The top routes almost nothing on M7 over the slices (129 um of
+87,000 um of M7 wire in the first routed top), so each slice has three more pairs
+between each two pairs of the core grid, one pair every 2.592 um, joined to its M6
+straps with V6 cuts at a 0.078 um pitch and to M8. The turns and the centre channel
+keep the core grid's pairs alone, since the turn wires need M7 there.
+
+The floorplan stage estimates the drop right after the grid, with the slices drawing
+the whole 210 mW in equal shares (``make spine-floorplan``,
+``2_floorplan.drop.txt``). It runs OpenROAD's solver, which sign-off uses, on the
+floorplan's DEF. The router's own solver reads far less on the same layouts, and so
+cannot judge a grid.
+
+===================================  ===============  ===============  ===============
+Grid                                 Router's solver  Sign-off solver  Sign-off, routed
+===================================  ===============  ===============  ===============
+M8 and M9 pairs at 25 um, one point  5.84% / 5.10%                     20.97% / 6.78%
+M8 and M9 at 5.2 um, pad crossings   1.15% / 1.11%    2.82% / 2.75%
+and three more M7 pairs over slices  0.93% / 0.90%    1.41% / 1.56%
+===================================  ===============  ===============  ===============
+
+Figures are VDD / VSS, worst slice pin, from the floorplan estimate, and the routed
+column is the whole sign-off of the layout of 2ee70be.
+
+The first grid's VDD figure came from the join of the bumps to the mesh, not from the
+mesh. Each VDD bump's source stood on its M9 strap 3.8 um above the strap's crossing
+with a VDD M8 strap, while the VSS bumps stood on their crossings. In the sign-off's
+current file the solver's strap has no resistor between the top of that crossing's
+via array (y = 180.14 um at the bump of x = 67.344 um) and the next node, so each VDD
+bump's whole current, 21.6 mA, ran 20.8 um up the 1.6 um strap to the next crossing,
+about 5 ohm and 110 mV, and every VDD node lay at least 58 mV below the bumps. Sources
+on the crossings themselves avoid that join.
+
+A rail reaches M7 through a stack of vias whose pads sit on the M3 to M6 tracks. An
+earlier top joined each rail in the turns to every second M7 pair only, to keep the
+gcells along the pairs open for the turn wires. With the upper grid redrawn, the turns
+then held the worst drop: sign-off read 1.88% on VDD and 1.75% on VSS from the top's
+own cells alone, at a data gate of the top turn bank (67.6, 342.6) and at the bottom
+row of the bottom bank. Scaled down one layer at a time, the rails and their stacks
+held 9 of its 13 mV, since a rail of 0.018 um on M1 and M2 was fed only every 20.7 um.
+Every rail now keeps its stacks, one every 10.4 um, and the global route of the top
+shows the same single gcell edge over capacity as before.
+
+One core pair stands on the line midway between the columns (118.881 um), so both
+turns' mouths see the same straps, 3.8 um from the innermost ring pins. The V6 cuts of
+the rail stacks and of the slices' joins stand at a 0.078 um pitch, since the grid's
+default pitch of 0.066 um broke the kit's 45 nm spacing between V6 cuts.
 
 Drop in shift
 ~~~~~~~~~~~~~

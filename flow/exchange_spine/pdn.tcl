@@ -3,15 +3,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # bumps
-# VDD and VSS alternate on a 50 um grid centred on the die. Each column of bumps
-# sits on an M9 pair, VDD west and VSS east, so every bump lands on a strap of its
-# own net.
+# VDD and VSS alternate on a 50 um grid centred on the die, each a 16 um pad.
 set bump_pitch 50.0
 set bump_pad 16.0
-set m9_width 1.6
-set m9_spacing 1.6
-set m9_pitch [expr {$bump_pitch / 2}]
-set strap_offset [expr {($m9_width + $m9_spacing) / 2}]
 
 proc bump_positions {length pitch pad} {
   set centre [expr {$length / 2}]
@@ -44,18 +38,14 @@ set m7_offset [expr {fmod($centre_line - ($m7_width + $m7_spacing) / 2 - $core_m
 set m7_offset [expr {round($m7_offset * $dbu) / double($dbu)}]
 add_pdn_stripe -grid spine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
-set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 25.0
-add_pdn_stripe -grid spine -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 4.0
-
-# offsets count from the core edge to the first strap's centre
-set first_strap [expr {[lindex $bump_columns 0] - $strap_offset}]
-while {$first_strap - $m9_pitch > $core_margin + $m9_width} {
-  set first_strap [expr {$first_strap - $m9_pitch}]
-}
-add_pdn_stripe -grid spine -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-  -offset [expr {$first_strap - $core_margin}]
+# M8 and M9 carry power alone, so each is a dense mesh of alternating VDD and VSS
+# straps at the widest width and narrowest wide-metal spacing that the kit allows
+# below its 2 um width limit. Every pad then covers several crossings of its own net.
+set upper_width 1.6
+set upper_spacing 1.0
+set upper_pitch [expr {2 * ($upper_width + $upper_spacing)}]
+add_pdn_stripe -grid spine -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 1.0
+add_pdn_stripe -grid spine -layer M9 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 1.0
 
 # Cut pitches keep the kit's spacing between the cuts of wide vias above M6.
 add_pdn_connect -grid spine -layers {M1 M2}
@@ -67,81 +57,97 @@ add_pdn_connect -grid spine -layers {M7 M8}
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # slices, joined from M7 over their M6 straps
-define_pdn_grid -macro -name slices -cells exchange_slice -voltage_domains CORE -grid_over_boundary -starts_with POWER
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# The sign-off's solver feeds each slice at a point of each M6 supply strap, so the
+# strap's thin metal between that point and the nearest M7 crossing carried most of
+# the drop. The top routes almost nothing on M7 over the slices, so three more pairs
+# stand there between each two pairs of the core grid, one pair every 2.592 um.
+set slice_pairs 4
+set slice_m7_pitch [expr {$m7_pitch / $slice_pairs}]
+foreach column {west east} {
+  set left [expr {$column eq "west" ? $west_x : $east_x}]
+  set instances {}
+  foreach place $slice_places {
+    if {abs([lindex $place 1] - $left) < 1e-6} {
+      lappend instances [lindex $place 0]
+    }
+  }
+  define_pdn_grid -macro -name slices_$column -instances $instances -voltage_domains CORE \
+    -grid_over_boundary -starts_with POWER
+  set core_pair [expr {$core_margin + $m7_offset - $m7_width / 2}]
+  for {set k 1} {$k < $slice_pairs} {incr k} {
+    set offset [expr {fmod($core_pair + $k * $slice_m7_pitch - $left + 10 * $m7_pitch, $m7_pitch) + $m7_width / 2}]
+    set offset [expr {round($offset * $dbu) / double($dbu)}]
+    add_pdn_stripe -grid slices_$column -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset
+  }
+  add_pdn_connect -grid slices_$column -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid slices_$column -layers {M7 M8}
+}
 
 pdngen
 
-# In the turns each whole rail is joined to every second M7 pair, and the next rail of
-# its net to the others. A stack, with the fill that the grid puts round its pads,
-# closed 7 to 13 tracks of its gcell on M3 to M6 where every turn wire must pass, so
-# half the gcells along each pair now stay open. A rail is fed every 20.7 um.
-set removed 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        if {[$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} continue
-      } elseif {[$box getWireShapeType] ne "DRCFILL" || [[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
-        continue
-      }
-      set y [expr {[$box yCenter] / double($dbu)}]
-      if {$y >= $bottom_y - $row_halo_y && $y <= $column_top + $row_halo_y} continue
-      set pair [expr {int(round(([$box xCenter] / double($dbu) - $core_margin - $m7_offset) / $m7_pitch))}]
-      set rail [expr {int(round(($y - $core_margin) / $row_height)) / 2}]
-      if {($pair + $rail) % 2} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
-puts "pdn: $removed rail vias left out in the turns, each rail joined to every second M7 pair"
-
-# Each bump feeds the M9 strap of its own net nearest its centre, which must lie
-# under its pad. Sign-off reads the bumps as these source points.
+# Each bump feeds every crossing of its own net's M8 and M9 straps that lies under
+# its pad. Sign-off reads the bumps as these source points.
 proc net_straps {net_name layer_name} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
-      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+      if {[[$wire getTechLayer] getDirection] eq "VERTICAL"} {
+        lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+      } else {
+        lappend centres [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $::dbu}]
+      }
     }
   }
   return [lsort -real -unique $centres]
 }
 
-set straps(VDD) [net_straps VDD M9]
-set straps(VSS) [net_straps VSS M9]
+proc under_pad {centres position reach} {
+  set found {}
+  foreach centre $centres {
+    if {abs($centre - $position) <= $reach} {
+      lappend found $centre
+    }
+  }
+  return $found
+}
+
+set reach [expr {($bump_pad - $upper_width) / 2}]
+foreach net {VDD VSS} {
+  set columns($net) [net_straps $net M9]
+  set rows($net) [net_straps $net M8]
+}
 set sources(VDD) {}
 set sources(VSS) {}
+set points 0
 for {set column 0} {$column < [llength $bump_columns]} {incr column} {
   set x [lindex $bump_columns $column]
   for {set row 0} {$row < [llength $bump_rows]} {incr row} {
     set y [lindex $bump_rows $row]
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set nearest ""
-    foreach strap $straps($net) {
-      if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
-        set nearest $strap
+    set crossings {}
+    foreach strap_x [under_pad $columns($net) $x $reach] {
+      foreach strap_y [under_pad $rows($net) $y $reach] {
+        lappend crossings [list M9 $strap_x $strap_y]
       }
     }
-    if {$nearest eq "" || abs($nearest - $x) > $bump_pad / 2} {
-      error "pdn: no $net strap under the bump at $x $y"
+    if {[llength $crossings] == 0} {
+      error "pdn: no $net crossing of M8 and M9 under the bump at $x $y"
     }
-    lappend sources($net) [list M9 $nearest $y]
+    lappend sources($net) {*}$crossings
+    incr points [llength $crossings]
   }
 }
 
 set handle [open $::env(STAGE_OUT).bumps.toml w]
 puts $handle "\[power\]"
 foreach net {VDD VSS} {
-  set points {}
+  set entries {}
   foreach point $sources($net) {
     lassign $point layer x y
-    lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
+    lappend entries [format {["%s", %.3f, %.3f]} $layer $x $y]
   }
-  puts $handle "sources.$net = \[[join $points {, }]\]"
+  puts $handle "sources.$net = \[[join $entries {, }]\]"
 }
 close $handle
-puts "pdn: [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS bumps at $bump_pitch um"
+puts "pdn: [expr {[llength $bump_columns] * [llength $bump_rows]}] bumps at $bump_pitch um, $points source points on their crossings"

@@ -78,3 +78,9 @@ set route_time_limit 5400
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# drop estimate of the grid
+# The workload power is the spine's whole sign-off at TT with every tile sending
+# random data every cycle (runs/spine_signoff_first.rst).
+set drop_supply_voltage 0.7
+set drop_workload_power 0.210

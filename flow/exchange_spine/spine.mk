@@ -19,6 +19,18 @@ $(SPINE_OUT)/2_floorplan.odb: $(call stamp,$(SPINE_OUT)/synth/netlist.v $(SLICE_
 	$(call run_layout,$(SPINE_FLOW)/floorplan.tcl,$(SPINE_OUT)/2_floorplan.log,\
 	  $(SPINE_ENV) NETLIST=$(SPINE_OUT)/synth/netlist.v SLICE_DEF=$(SLICE_PLACED_DEF) STAGE_OUT=$(SPINE_OUT)/2_floorplan)
 
+# drop estimate of the grid at workload power, before placement
+# The router's own solver read the first grid's drop at 5.9% where sign-off read 21%, so
+# the estimate runs in OpenROAD's solver, which sign-off uses, on the floorplan's DEF.
+DROP_EXE ?= openroad -no_init -no_splash
+$(SPINE_OUT)/2_floorplan.drop.txt: $(call stamp,$(SPINE_OUT)/2_floorplan.def $(SPINE_FLOW)/drop.tcl $(SPINE_COMMON))
+	env THREADS=$(THREADS) $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/2_floorplan.def STAGE_OUT=$(SPINE_OUT)/2_floorplan.drop \
+	  BUMPS=$(SPINE_OUT)/2_floorplan.bumps.toml $(DROP_EXE) -exit $(SPINE_FLOW)/drop.tcl > $(SPINE_OUT)/2_floorplan.drop.log 2>&1 \
+	  || (tail -20 $(SPINE_OUT)/2_floorplan.drop.log; exit 1)
+	cat $@
+
+$(SPINE_OUT)/2_floorplan.def: $(SPINE_OUT)/2_floorplan.odb ;
+
 # The turn registers are laid as scan flops, so the swap comes before placement.
 $(SPINE_OUT)/3_scan.odb: $(call stamp,$(SPINE_OUT)/2_floorplan.odb flow/common/scan_swap.tcl $(SPINE_COMMON))
 	$(call run_layout,flow/common/scan_swap.tcl,$(SPINE_OUT)/3_scan.log,\
@@ -125,7 +137,7 @@ spine_stage_timing = $(foreach mode,func shift,$(SPINE_OUT)/$(1).$(mode).timing.
 
 .PHONY: spine-floorplan spine-scan spine-place spine-stitch spine-groute spine-paths spine-images
 .PHONY: spine-cts spine-groute-cts spine-route spine-final
-spine-floorplan: $(SPINE_OUT)/2_floorplan.odb
+spine-floorplan: $(SPINE_OUT)/2_floorplan.odb $(SPINE_OUT)/2_floorplan.drop.txt
 spine-scan: $(SPINE_OUT)/3_scan.odb
 spine-place: $(SPINE_OUT)/4_place.odb
 spine-stitch: $(SPINE_OUT)/4_stitch.odb
