@@ -179,6 +179,15 @@ if {$constraint_mode in {flow views}} {
   # until the internal scan enable has fallen again.
   set_false_path -from [get_ports scan_en] -to [get_clocks {xclk pclk}]
 
+  # After the port rises, the first phase of a frame comes on the third rising edge of
+  # tclk, since the first edge takes the port into the controller's tclk stage, the second
+  # sets phase 0's gate enable and the third passes that gate. Setup is therefore timed
+  # over three tclk periods from the launching edge, and hold stays at that edge. The
+  # spine's scan shift simulation asserts the spacing after every rise of the port, and
+  # that the port's fall never reaches the enable.
+  set_multicycle_path -setup -start 3 -from [get_ports scan_en] -to [get_clocks $shift_clocks]
+  set_multicycle_path -hold -start 2 -from [get_ports scan_en] -to [get_clocks $shift_clocks]
+
   # The hold register's edges meet no shift phase. It falls a full tclk period after the
   # last phase of a frame, and the next phase follows a new rise of the port, and it
   # rises while the port already holds the enable high. The scan shift simulations

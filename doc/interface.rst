@@ -165,6 +165,10 @@ APB access in reset                                    Not accepted. It waits wi
 APB access right after a reset                         Accepted at the first edge at which its logic is out of reset.
 ``xrst_n`` with a clear in progress                    The bit is zero after the reset, and the handshake completes.
 ``presetn`` with a clear in progress                   The clear may or may not take effect. The order is free.
+``scan_en`` rises with every phase low                 The internal scan enable rises at once. Phase 0 rises at the third rising
+                                                       ``tclk`` edge after the edge that launched the port, 2.5 periods after a
+                                                       port that changes on a falling edge, and phases 1 to 3 follow one period
+                                                       apart.
 ``scan_en`` falls during a shift frame                 The frame of four phases completes, and the internal scan enable falls
                                                        one ``tclk`` cycle after the last phase has fallen.
 =====================================================  ===========================================================================

@@ -29,14 +29,16 @@ echo "wall $$(($$(date +%s) - start)) s" >> $(2)/shift.log
 endef
 
 # the simulator runs under a wall-clock limit, and a run cut off logs a non-zero exit
-spine-scan-shift-check spine-scan-shift-selftest: SIM_EXE := timeout $(SPINE_SCAN_TIMEOUT) $(SIM_EXE)
+spine-scan-shift-check spine-scan-shift-selftest spine-scan-shift-rtl spine-scan-enable-selftest: \
+  SIM_EXE := timeout $(SPINE_SCAN_TIMEOUT) $(SIM_EXE)
 
-.PHONY: spine-scan-shift-check spine-scan-shift-selftest
+.PHONY: spine-scan-shift-check spine-scan-shift-selftest spine-scan-shift-rtl spine-scan-enable-selftest
 spine-scan-shift-check: $(SPINE_SCAN_INPUTS)
 	$(call spine_shift,$(SPINE_SCAN_NETLIST),$(SPINE_SCAN_OUT)/stitched,+activity=$(SPINE_SCAN_OUT)/stitched/shift.vcd)
-	grep -E '^(SPINE SCAN|ACTIVITY|chain|wall|exit)|groups' $(SPINE_SCAN_OUT)/stitched/shift.log | grep -v '^SPINE SCAN ERROR' | tail -n 40
+	grep -E '^(SPINE SCAN|SCAN ENABLE|ACTIVITY|chain|wall|exit)|groups' $(SPINE_SCAN_OUT)/stitched/shift.log | grep -v '^SPINE SCAN ERROR' | tail -n 40
 	grep -qx 'exit 0' $(SPINE_SCAN_OUT)/stitched/shift.log
 	grep -qx 'SPINE SCAN PASS' $(SPINE_SCAN_OUT)/stitched/shift.log
+	grep -q '^SCAN ENABLE [1-9][0-9]* rises' $(SPINE_SCAN_OUT)/stitched/shift.log
 	grep -q '^ACTIVITY window ' $(SPINE_SCAN_OUT)/stitched/shift.log
 	test -s $(SPINE_SCAN_OUT)/stitched/shift.vcd
 	du -h $(SPINE_SCAN_OUT)/stitched/shift.vcd
@@ -56,3 +58,32 @@ spine-scan-shift-selftest: $(SPINE_SCAN_INPUTS)
 	grep -qx 'SPINE SCAN FAIL' $(SPINE_SCAN_OUT)/swapped/shift.log
 	for chain in $$(grep -o '(chain [0-9]*)' $(SPINE_SCAN_OUT)/swapped.txt | tr -d '()' | cut -d' ' -f2); do \
 	  grep -q "^chain $$chain: [1-9]" $(SPINE_SCAN_OUT)/swapped/shift.log || exit 1; done
+
+# The same bench runs on the RTL, which has no chains, so that only the clocks and the
+# scan enable are checked there.
+SPINE_SCAN_RTL = $(call filelist,$(SPINE_FILES))
+
+# spine_shift_rtl SOURCES FOLDER
+define spine_shift_rtl
+rm -rf $(2) && mkdir -p $(2)
+$(PYTHON) tests/scan/cell_models.py $(SIM_CELL_DIR) $(2)/cells.v
+$(call run_sim_logged,$(2)/cells.v,$(1) tests/scan/spine_rtl.svh tests/scan/spine_shift_tb.sv,spine_shift_tb,$(2)/shift.log,)
+endef
+
+spine-scan-shift-rtl:
+	$(call spine_shift_rtl,$(SPINE_SCAN_RTL),$(SPINE_SCAN_OUT)/rtl)
+	grep -E '^(SPINE SCAN|SCAN ENABLE|chains|exit)|groups' $(SPINE_SCAN_OUT)/rtl/shift.log | grep -v '^SPINE SCAN ERROR'
+	grep -qx 'exit 0' $(SPINE_SCAN_OUT)/rtl/shift.log
+	grep -qx 'SPINE SCAN PASS' $(SPINE_SCAN_OUT)/rtl/shift.log
+	grep -q '^SCAN ENABLE [1-9][0-9]* rises' $(SPINE_SCAN_OUT)/rtl/shift.log
+
+# The scan enable checks must fail on a controller that starts a frame from the port
+# itself, whose first phase then comes a tclk period early.
+SPINE_SCAN_EARLY = $(SPINE_SCAN_OUT)/early_phase
+spine-scan-enable-selftest:
+	rm -rf $(SPINE_SCAN_EARLY) && mkdir -p $(SPINE_SCAN_EARLY)
+	patch -s -o $(SPINE_SCAN_EARLY)/scan_clock_controller.sv rtl/scan_clock_controller.sv < tests/cases/scan/early_phase.patch
+	$(call spine_shift_rtl,$(patsubst rtl/scan_clock_controller.sv,$(SPINE_SCAN_EARLY)/scan_clock_controller.sv,$(SPINE_SCAN_RTL)),$(SPINE_SCAN_EARLY)/run)
+	grep -E '^(SPINE SCAN (PASS|FAIL)|SCAN ENABLE|exit)|after the scan_en port' $(SPINE_SCAN_EARLY)/run/shift.log | head -n 8
+	grep -qx 'SPINE SCAN FAIL' $(SPINE_SCAN_EARLY)/run/shift.log
+	grep -q '^SPINE SCAN ERROR .* after the scan_en port, less than ' $(SPINE_SCAN_EARLY)/run/shift.log

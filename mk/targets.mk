@@ -13,9 +13,10 @@ TARGETS_SPINE_DEF ?= $(SPINE_OUT)/$(call latest_stage,$(SPINE_OUT),$(TARGETS_SPI
 .PHONY: check-targets check-targets-selftest flat-timing flat-timing-selftest
 
 # hold buffers, SLVT share and the placed cells of all levels
+TARGETS_PENDING ?= signoff/pending
 check-targets:
 	@mkdir -p $(TARGETS_OUT)
-	$(PYTHON) scripts/check_targets --slice $(TARGETS_SLICE_DEF) --top $(TARGETS_SPINE_DEF) --pending signoff/pending \
+	$(PYTHON) scripts/check_targets --slice $(TARGETS_SLICE_DEF) --top $(TARGETS_SPINE_DEF) --pending $(TARGETS_PENDING) \
 	  > $(TARGETS_OUT)/targets.txt; \
 	  status=$$?; cat $(TARGETS_OUT)/targets.txt; exit $$status
 

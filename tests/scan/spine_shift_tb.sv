@@ -1,17 +1,28 @@
 `timescale 1ns/1ps
 
-// probes of one slice instance: the clocks and scan enable at its ports, and its group
-// clocks behind the clock muxes
+// Probes of one slice instance: the clocks and scan enable at its ports, and its group
+// clocks behind the clock muxes. Each netlist is flat, so a path below a slice or the top
+// is one escaped name there, where the RTL keeps the hierarchy.
+`ifdef SPINE_RTL
+`define SLICE_GROUP_CLOCKS(name) {dut.name.u_clocking.u_pclk_mux.u_and_or.Y, \
+                                  dut.name.u_clocking.u_group_mux_3.u_and_or.Y, \
+                                  dut.name.u_clocking.u_group_mux_2.u_and_or.Y, \
+                                  dut.name.u_clocking.u_group_mux_1.u_and_or.Y, \
+                                  dut.name.u_clocking.u_group_mux_0.u_and_or.Y}
+`else
+`define SLICE_GROUP_CLOCKS(name) {dut.name.\u_clocking.u_pclk_mux.u_and_or .Y, \
+                                  dut.name.\u_clocking.u_group_mux_3.u_and_or .Y, \
+                                  dut.name.\u_clocking.u_group_mux_2.u_and_or .Y, \
+                                  dut.name.\u_clocking.u_group_mux_1.u_and_or .Y, \
+                                  dut.name.\u_clocking.u_group_mux_0.u_and_or .Y}
+`endif
+
 `define SLICE_PROBES(index, name) \
   assign slice_scan_enable[index] = dut.name.scan_en; \
   assign slice_xclk[index] = dut.name.xclk; \
   assign slice_shift_clock[index] = {dut.name.shift_clk3, dut.name.shift_clk2, dut.name.shift_clk1, \
                                      dut.name.shift_clk0}; \
-  assign slice_group_clock[index] = {dut.name.\u_clocking.u_pclk_mux.u_and_or .Y, \
-                                     dut.name.\u_clocking.u_group_mux_3.u_and_or .Y, \
-                                     dut.name.\u_clocking.u_group_mux_2.u_and_or .Y, \
-                                     dut.name.\u_clocking.u_group_mux_1.u_and_or .Y, \
-                                     dut.name.\u_clocking.u_group_mux_0.u_and_or .Y};
+  assign slice_group_clock[index] = `SLICE_GROUP_CLOCKS(name);
 
 module spine_shift_tb;
   import exchange_pkg::*;
@@ -21,6 +32,11 @@ module spine_shift_tb;
   localparam real FRAME_PERIOD = SHIFT_PHASES * TCLK_PERIOD;
   localparam int MAX_FRAMES = 4096;
   localparam int TURN_BANKS = 2;
+`ifdef SPINE_RTL
+  localparam bit CHAINS_STITCHED = 1'b0;
+`else
+  localparam bit CHAINS_STITCHED = 1'b1;
+`endif
 
   // tester side
   logic tclk = 1'b0;
@@ -76,6 +92,18 @@ module spine_shift_tb;
   );
 
   // controller outputs and the top's own clock muxes
+`ifdef SPINE_RTL
+  wire [SHIFT_PHASES-1:0] shift_clock = {
+    dut.u_scan_clock_controller.u_phase_gate_3.u_cell.GCLK,
+    dut.u_scan_clock_controller.u_phase_gate_2.u_cell.GCLK,
+    dut.u_scan_clock_controller.u_phase_gate_1.u_cell.GCLK,
+    dut.u_scan_clock_controller.u_phase_gate_0.u_cell.GCLK
+  };
+  wire exchange_clock = dut.u_scan_clock_controller.u_xclk_mux.u_and_or.Y;
+  wire scan_enable = dut.u_control_mux.u_and_or.B2;
+  wire control_clock = dut.u_control_mux.u_and_or.Y;
+  wire apb_clock = dut.u_pclk_mux.u_and_or.Y;
+`else
   wire [SHIFT_PHASES-1:0] shift_clock = {
     dut.\u_scan_clock_controller.u_phase_gate_3.u_cell .GCLK,
     dut.\u_scan_clock_controller.u_phase_gate_2.u_cell .GCLK,
@@ -86,6 +114,7 @@ module spine_shift_tb;
   wire scan_enable = dut.\u_control_mux.u_and_or .B2;
   wire control_clock = dut.\u_control_mux.u_and_or .Y;
   wire apb_clock = dut.\u_pclk_mux.u_and_or .Y;
+`endif
 
   // slices
   logic [SLICES-1:0]                   slice_scan_enable;
@@ -105,6 +134,20 @@ module spine_shift_tb;
   // turn banks, top and bottom
   logic [TURN_BANKS-1:0][SHIFT_PHASES-1:0] turn_group_clock;
 
+`ifdef SPINE_RTL
+  assign turn_group_clock[0] = {
+    dut.u_turn_top.u_group_mux_3.u_and_or.Y,
+    dut.u_turn_top.u_group_mux_2.u_and_or.Y,
+    dut.u_turn_top.u_group_mux_1.u_and_or.Y,
+    dut.u_turn_top.u_group_mux_0.u_and_or.Y
+  };
+  assign turn_group_clock[1] = {
+    dut.u_turn_bottom.u_group_mux_3.u_and_or.Y,
+    dut.u_turn_bottom.u_group_mux_2.u_and_or.Y,
+    dut.u_turn_bottom.u_group_mux_1.u_and_or.Y,
+    dut.u_turn_bottom.u_group_mux_0.u_and_or.Y
+  };
+`else
   assign turn_group_clock[0] = {
     dut.\u_turn_top.u_group_mux_3.u_and_or .Y,
     dut.\u_turn_top.u_group_mux_2.u_and_or .Y,
@@ -117,6 +160,7 @@ module spine_shift_tb;
     dut.\u_turn_bottom.u_group_mux_1.u_and_or .Y,
     dut.\u_turn_bottom.u_group_mux_0.u_and_or .Y
   };
+`endif
 
   // chain table of the spine
   int chain_phase [SPINE_SCAN_CHAINS];
@@ -225,6 +269,117 @@ module spine_shift_tb;
       if (scan_mode && (slice_shift_clock[s] !== '0 || slice_xclk[s] !== 1'b0)) begin
         fail($sformatf("scan enable changes at slice %0d with shift clocks %b and xclk %b", s,
                        slice_shift_clock[s], slice_xclk[s]));
+      end
+    end
+  end
+
+  // The flow's constraints time the scan_en port into the scan enable pins as a multicycle
+  // path of three tclk periods from the launching rise, and the port changes half a period
+  // after that rise. After a rise of the port reaches the internal enable, no phase may
+  // therefore rise for two and a half periods, at the controller or at any slice.
+  localparam int SCAN_EN_MULTICYCLE = 3;
+  localparam real SCAN_EN_INPUT_DELAY = TCLK_PERIOD / 2;
+  localparam real SCAN_EN_SPACING = SCAN_EN_MULTICYCLE * TCLK_PERIOD - SCAN_EN_INPUT_DELAY;
+  localparam real TIME_STEP = 0.001;
+
+  realtime port_rise = 0;
+  realtime closest_phase = 0;
+  realtime last_phase_fall = 0;
+  realtime shortest_tail = 0;
+  int last_phase = -1;
+  int enable_rises = 0;
+  int spacing_checks = 0;
+  int frame_ends = 0;
+  int frame_phases [SHIFT_PHASES];
+  bit [SLICES:0] phase_awaited = '0;
+
+  task automatic check_spacing(int point, int phase);
+    realtime spacing = $realtime - port_rise;
+    string place = point == SLICES ? "the controller" : $sformatf("slice %0d", point);
+    if (!phase_awaited[point]) begin
+      return;
+    end
+    phase_awaited[point] = 1'b0;
+    spacing_checks++;
+    if (spacing_checks == 1 || spacing < closest_phase) begin
+      closest_phase = spacing;
+    end
+    if (spacing < SCAN_EN_SPACING - TIME_STEP) begin
+      fail($sformatf("phase %0d rises at %s %0.3f ns after the scan_en port, less than %0.3f ns", phase, place,
+                     spacing, SCAN_EN_SPACING));
+    end
+  endtask
+
+  always @(posedge scan_en) begin
+    port_rise = $realtime;
+  end
+
+  // judged once the controller has left its unknown start under scan_mode
+  bit controller_idle = 1'b0;
+
+  always @(scan_enable) begin
+    if (controller_idle && scan_enable === 1'b1) begin
+      enable_rises++;
+      if (scan_en !== 1'b1 || $realtime != port_rise) begin
+        fail("the internal scan enable rises without a rise of the scan_en port");
+      end
+      phase_awaited = '1;
+      frame_phases = '{default: 0};
+    end else if (controller_idle && scan_enable !== 1'b0) begin
+      fail($sformatf("the internal scan enable is %b", scan_enable));
+    end
+  end
+
+  for (genvar k = 0; k < SHIFT_PHASES; k++) begin : g_spacing
+    always @(posedge shift_clock[k]) begin
+      check_spacing(SLICES, k);
+      frame_phases[k]++;
+    end
+
+    always @(negedge shift_clock[k]) begin
+      last_phase_fall = $realtime;
+      last_phase = k;
+    end
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      always @(posedge slice_shift_clock[s][k]) begin
+        check_spacing(s, k);
+      end
+    end
+  end
+
+  // At the end of shifting the port's fall must not reach the enable, which the hold
+  // register keeps high until a tclk period after the frame's last phase has fallen.
+  always @(negedge scan_en) begin
+    if (controller_idle) begin
+      #(TCLK_PERIOD / 8);
+      if (scan_enable !== 1'b1 || slice_scan_enable !== '1) begin
+        fail($sformatf("the fall of the scan_en port reaches the scan enable, %b at the controller, %b at the slices",
+                       scan_enable, slice_scan_enable));
+      end
+    end
+  end
+
+  always @(negedge scan_enable) begin
+    if (controller_idle) begin
+      automatic realtime tail = $realtime - last_phase_fall;
+      automatic bit whole = frame_phases[0] > 0;
+      for (int k = 1; k < SHIFT_PHASES; k++) begin
+        whole &= frame_phases[k] == frame_phases[0];
+      end
+      frame_ends++;
+      if (frame_ends == 1 || tail < shortest_tail) begin
+        shortest_tail = tail;
+      end
+      if (!whole) begin
+        fail($sformatf("scan enable falls after phase pulses %0d/%0d/%0d/%0d, not whole frames", frame_phases[0],
+                       frame_phases[1], frame_phases[2], frame_phases[3]));
+      end
+      if (last_phase != SHIFT_PHASES - 1) begin
+        fail($sformatf("scan enable falls after phase %0d, not after the frame's last phase", last_phase));
+      end
+      if (tail < TCLK_PERIOD - TIME_STEP) begin
+        fail($sformatf("scan enable falls %0.3f ns after the last phase, less than a tclk period", tail));
       end
     end
   end
@@ -388,7 +543,14 @@ module spine_shift_tb;
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+`ifdef SPINE_RTL
+    // The RTL has no chains, since they are stitched in the layout, so only the clocks
+    // and the scan enable are checked, over windows of a few frames.
+    longest = 16;
+    void'($value$plusargs("frames=%d", longest));
+`else
     read_chains();
+`endif
     if ((patterns + 4) * longest + 64 >= MAX_FRAMES) begin
       $fatal(1, "%0d patterns of %0d frames do not fit the bench's stream", patterns, longest);
     end
@@ -398,6 +560,11 @@ module spine_shift_tb;
     scan_mode = 1'b1;
     repeat (10) @(posedge tclk);
     xclk_running = 1'b0;
+    if (scan_enable !== 1'b0 || shift_clock !== '0) begin
+      fail($sformatf("the controller is not idle after scan_mode, scan enable %b, shift clocks %b", scan_enable,
+                     shift_clock));
+    end
+    controller_idle = 1'b1;
     clear_edges();
     frame = 0;
     for (int i = 0; i < SPINE_SCAN_CHAINS; i++) begin
@@ -416,7 +583,9 @@ module spine_shift_tb;
     xclk_running = 1'b0;
     known_from = frame;
     last_out = scan_out;
+`ifndef SPINE_RTL
     judging = 1'b1;
+`endif
     shift(longest);
     all_phases(edges, 2 * longest);
     expect_edges("shift, capture, shift", edges, 2);
@@ -437,6 +606,7 @@ module spine_shift_tb;
       expect_edges($sformatf("shift window %0d", patterns), edges, 0);
     end
 
+`ifndef SPINE_RTL
     for (int i = 0; i < SPINE_SCAN_CHAINS; i++) begin
       if (chain_checks[i] < longest) begin
         fail($sformatf("scan_out[%0d] was checked only %0d times", i, chain_checks[i]));
@@ -446,7 +616,18 @@ module spine_shift_tb;
       end
     end
     $display("chains: %0d, longest %0d, %0d frames, %0d bit checks", SPINE_SCAN_CHAINS, longest, frame, checks);
-    if (errors == 0 && checks > 0) begin
+`else
+    $display("chains: none in the RTL, windows of %0d frames, %0d frames", longest, frame);
+`endif
+    $display("SCAN ENABLE %0d rises of the port, first phase %0.3f ns after it at the earliest (at least %0.3f ns)",
+             enable_rises, closest_phase, SCAN_EN_SPACING);
+    $display("SCAN ENABLE %0d falls after whole frames, %0.3f ns after the last phase at the earliest (at least %0.3f ns)",
+             frame_ends, shortest_tail, TCLK_PERIOD);
+    if (spacing_checks != enable_rises * (SLICES + 1) || frame_ends == 0) begin
+      fail($sformatf("%0d phase spacings judged for %0d rises of the port, %0d ends of shifting", spacing_checks,
+                     enable_rises, frame_ends));
+    end
+    if (errors == 0 && (checks > 0 || !CHAINS_STITCHED)) begin
       $display("SPINE SCAN PASS");
     end else begin
       $display("SPINE SCAN FAIL");

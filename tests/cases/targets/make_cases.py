@@ -19,6 +19,10 @@ CELLS = {
 }
 FILL = ("FILLER_ASAP7_75t_R", "DECAPx4_ASAP7_75t_R")
 
+# near the routed design, 8 x 27,100 + 18,000 = 234,800 against the planned 235,000
+SLICE_CELLS = 27100
+TOP_CELLS = 18000
+
 
 def area(master):
     return CELLS.get(master, CELLS["NAND2x1_ASAP7_75t_R"])[0] * ROW / UNITS ** 2
@@ -84,11 +88,11 @@ class Layout:
             handle.write(f"Design area {design:.0f} um^2 50% utilization.\n")
 
 
-def slice_layout(cells=24000, hold=900, slvt=1200):
+def slice_layout(cells=SLICE_CELLS, hold=900, slvt=1200):
     return Layout("exchange_slice", SLICE_DIE, cells, hold=hold, slvt=slvt)
 
 
-def top_layout(cells=12000, hold=300, slvt=600, slices=8):
+def top_layout(cells=TOP_CELLS, hold=300, slvt=600, slices=8):
     return Layout("exchange_spine", TOP_DIE, cells, hold=hold, slvt=slvt, slices=slices)
 
 
@@ -113,11 +117,15 @@ def hold_for_share(cells, share):
 def cases():
     # name, expected item ("-" for a pass), slice layout, top layout
     yield "good", "-", slice_layout(), top_layout()
-    yield "slvt_at_limit", "-", slice_layout(), top_layout(slvt=3360)
-    yield "slice_hold", "exchange_slice hold buffers", slice_layout(hold=hold_for_share(24000, 0.081)), top_layout()
-    yield "top_slvt", "exchange_spine SLVT", slice_layout(), top_layout(slvt=3361)
-    yield "too_many", "all placed cells", slice_layout(cells=27000), top_layout()
-    yield "too_few", "all placed cells", slice_layout(cells=21000), top_layout()
+    yield "slvt_at_limit", "-", slice_layout(), top_layout(slvt=5040)
+    yield "slice_hold", "exchange_slice hold buffers", slice_layout(hold=hold_for_share(SLICE_CELLS, 0.081)), top_layout()
+    yield "top_slvt", "exchange_spine SLVT", slice_layout(), top_layout(slvt=5041)
+
+    # 5% above the planned 235,000 is 246,750 cells
+    yield "size_at_limit", "-", slice_layout(cells=28500), top_layout(cells=18750)
+    yield "too_many", "all placed cells", slice_layout(cells=28500), top_layout(cells=18751)
+    yield "too_few", "all placed cells", slice_layout(cells=25000), top_layout()
+    yield "estimate_only", "all placed cells", slice_layout(cells=24000), top_layout(cells=12000)
 
     layout = slice_layout()
     layout.report_offset = 1

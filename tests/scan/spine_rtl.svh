@@ -1,0 +1,1 @@
+`define SPINE_RTL
