@@ -5,7 +5,7 @@ TARGETS_OUT = $(BUILD)/targets
 
 # the latest layout of a level: its final DEF, or else that of its last stage
 TARGETS_SLICE_STAGES ?= 4_place 4_stitch 5_groute 6_cts 6_hold 7_groute 8_route final
-TARGETS_SPINE_STAGES ?= 4_place 4_stitch 4_repair 5_groute 6_cts 6_shift 6_func 6_hold 7_groute 7_hold 8_route final
+TARGETS_SPINE_STAGES ?= 4_place 4_stitch 4_scan_enable 4_repair 5_groute 6_cts 6_shift 6_func 6_hold 7_groute 7_hold 8_route final
 latest_stage = $(lastword $(foreach stage,$(2),$(if $(wildcard $(1)/$(stage).def),$(stage))))
 TARGETS_SLICE_DEF ?= $(SLICE_OUT)/$(call latest_stage,$(SLICE_OUT),$(TARGETS_SLICE_STAGES)).def
 TARGETS_SPINE_DEF ?= $(SPINE_OUT)/$(call latest_stage,$(SPINE_OUT),$(TARGETS_SPINE_STAGES)).def

@@ -45,9 +45,22 @@ $(SPINE_OUT)/4_stitch.odb: $(call stamp,$(SPINE_OUT)/4_place.odb flow/common/sca
 	$(call run_layout,flow/common/scan_stitch.tcl,$(SPINE_OUT)/4_stitch.log,\
 	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_place.odb STAGE_OUT=$(SPINE_OUT)/4_stitch)
 
-$(SPINE_OUT)/4_repair.odb: $(call stamp,$(SPINE_OUT)/4_stitch.odb $(SPINE_FLOW)/repair.tcl flow/common/reports.tcl $(SPINE_COMMON))
+# The internal scan enable gets its own buffer tree before the repairs, which keep it.
+$(SPINE_OUT)/4_scan_enable.odb: $(call stamp,$(SPINE_OUT)/4_stitch.odb $(SPINE_FLOW)/scan_enable.tcl flow/common/reports.tcl $(SPINE_COMMON))
+	$(call run_layout,$(SPINE_FLOW)/scan_enable.tcl,$(SPINE_OUT)/4_scan_enable.log,\
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_stitch.odb STAGE_OUT=$(SPINE_OUT)/4_scan_enable)
+
+# The tree's check must fail where the constraints hold the enable constant.
+.PHONY: spine-scan-enable-tree-selftest
+spine-scan-enable-tree-selftest: $(SPINE_OUT)/4_stitch.odb
+	mkdir -p $(CHECK_OUT)
+	! env THREADS=$(THREADS) $(SPINE_ENV) FLOW_SDC=tests/cases/flow/scan_enable_held.sdc STAGE_IN=$(SPINE_OUT)/4_stitch.odb \
+	  STAGE_OUT=$(CHECK_OUT)/scan_enable_held $(PNR_EXE) -exit $(SPINE_FLOW)/scan_enable.tcl > $(CHECK_OUT)/scan_enable_held.log 2>&1
+	grep -q 'fault: no arrival at the root' $(CHECK_OUT)/scan_enable_held.scan_enable.txt
+
+$(SPINE_OUT)/4_repair.odb: $(call stamp,$(SPINE_OUT)/4_scan_enable.odb $(SPINE_FLOW)/repair.tcl flow/common/reports.tcl $(SPINE_COMMON))
 	$(call run_layout,$(SPINE_FLOW)/repair.tcl,$(SPINE_OUT)/4_repair.log,\
-	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_stitch.odb STAGE_OUT=$(SPINE_OUT)/4_repair)
+	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_scan_enable.odb STAGE_OUT=$(SPINE_OUT)/4_repair)
 
 $(SPINE_OUT)/5_groute.odb: $(call stamp,$(SPINE_OUT)/4_repair.odb flow/common/groute.tcl flow/common/reports.tcl $(SPINE_COMMON))
 	$(call run_layout,flow/common/groute.tcl,$(SPINE_OUT)/5_groute.log,\
