@@ -67,7 +67,7 @@ $(SPINE_OUT)/5_groute.odb: $(call stamp,$(SPINE_OUT)/4_repair.odb flow/common/gr
 	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/4_repair.odb STAGE_OUT=$(SPINE_OUT)/5_groute)
 
 # path groups of the top in the functional mode, on the placed and the routed estimate
-SPINE_FUNC_SDC ?= constraints/$(SPINE)_func.sdc
+SPINE_FUNC_SDC ?= constraints/$(SPINE)_func_repair.sdc
 $(SPINE_OUT)/4_place.paths.txt: $(call stamp,$(SPINE_OUT)/4_place.odb $(SPINE_FUNC_SDC) $(SPINE_FLOW)/paths.tcl)
 	$(call run_layout,$(SPINE_FLOW)/paths.tcl,$(SPINE_OUT)/4_place.paths.log,\
 	  $(SPINE_ENV) FLOW_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/4_place.odb STAGE_OUT=$(SPINE_OUT)/4_place)
