@@ -136,7 +136,9 @@ signoff-scripts:
 	$(call step,scan-shift-check)
 	$(call step,spine-scan-shift-check SPINE_SCAN_NETLIST=$(SPINE_OUT)/final.v SPINE_SCAN_SLICE_NETLIST=$(SLICE_OUT)/final.v)
 	$(call step,shift-ir)
-	$(call step,shift-ir-images)
+	$(call step,ir-maps)
+	$(call step,views-check)
+	$(call step,shift-timing)
 
 signoff:
 	rm -f $(SIGNOFF_LOG)
