@@ -56,18 +56,18 @@ Slice  Orientation   x (um)                 y (um)
 Bumps and supply
 ----------------
 
-The spine has one supply, VDD and VSS, with no power domains. It is fed from the chip's bump array at 50 um pitch, with VDD and VSS alternating in both directions. Five columns by seven rows of bumps lie over the spine, 18 on VDD and 17 on VSS, centred on its die. The bump in column *i* (0 to 4) and row *j* (0 to 6) sits at x = 18.944 + 50 *i* and y = 32.592 + 50 *j* um, and is VDD where *i* + *j* is even. Each bump column lands on an M9 strap pair, VDD 1.6 um west and VSS 1.6 um east of the bump's centre, and these strap points are the supply sources of sign-off.
+The spine has one supply, VDD and VSS, with no power domains. It is fed from the chip's bump array at 50 um pitch, with VDD and VSS alternating in both directions. Five columns by seven rows of bumps lie over the spine, 18 on VDD and 17 on VSS, centred on its die. The bump in column *i* (0 to 4) and row *j* (0 to 6) sits at x = 18.944 + 50 *i* and y = 32.592 + 50 *j* um, and is VDD where *i* + *j* is even. M8 and M9 carry alternating VDD and VSS straps of 1.6 um at a 5.2 um pitch over the whole die, so each 16 um bump pad covers several crossings of its own net's straps. Those crossings, 136 on VDD and 127 on VSS, are the supply sources of sign-off (``[power]`` in ``signoff/exchange_spine.toml``), and the chip's pad and via to M9 must cover them.
 
 =============================  ======================================================================
 Item                           Value
 =============================  ======================================================================
 nominal supply                 0.70 V
 timing corners                 SS 0.63 V 100 C (setup and hold), FF 0.77 V 0 C (hold)
-power at full exchange         210.0 mW (sign-off run spine_signoff_first, layout of commit 2ee70be)
+power at full exchange         211.9 mW at TT (sign-off run spine_signoff_second, layout built on commit 54e1a64)
 static IR-drop budget          1.8% for the top and 0.6% for each slice at workload power
 =============================  ======================================================================
 
-The two budgets add to the 2.4% that the specification allows at workload power, which is 3% at 1.25 times it. The top's drop does not yet meet its budget (``signoff/pending``).
+The two budgets add to the 2.4% that the specification allows at workload power, which is 3% at 1.25 times it. The figures of both levels stand in the README.
 
 Clocks
 ------
@@ -224,29 +224,46 @@ Chains 0 to 51 run through slices 0 to 3 in ring order, chains 52 to 103 through
 126, 127                      bottom turn bank                     3      149     yes
 ============================  ===================================  =====  ======  ========
 
-The lengths come from the stitching records of the routed slice and top. ``make spine-scan-shift-check`` builds its chain table from the same records, and on the final netlists of the slice of commit ``7b58bdd`` and the top of commit ``2ee70be`` it loaded and unloaded every chain with 106,039 bit checks. The controller's own flip-flops, the synchronizer stages and the top's reset synchronizers are not scanned, as listed in the scan chapter.
+The lengths come from the stitching records of the routed slice and top. ``make spine-scan-shift-check`` builds its chain table from the same records, and on the final netlists of the slice of commit ``7b58bdd`` and the top built on commit ``54e1a64`` it loaded and unloaded every chain with 106,039 bit checks. The controller's own flip-flops, the synchronizer stages and the top's reset synchronizers are not scanned, as listed in the scan chapter.
 
 Hand-off views
 --------------
 
-``make views`` copies the views of both levels into ``build/views`` with a SHA-256 manifest. The slice's timing views are written from its routed layout, one corner a session, from constraints without the slow library's driving cell and with every clock of the three modes defined. The column headed "Hand-off run and commit" is filled in when the final views are built. The current source names the layout that the views of today would come from.
+``make views`` builds the views of both levels from their routed layouts and copies them
+into ``build/views``. Each level's timing views are written one corner a session, from
+constraints without the driving cell and with every clock of the three modes defined
+(``constraints/exchange_slice_views.sdc``, ``constraints/exchange_spine_views.sdc``), on
+the parasitics that sign-off extracts. The kit has one set of extraction rules, so each
+level has one SPEF for SS, TT and FF. ``source.txt`` names the commit of the checkout and
+the hashes of the two layout databases, and ``manifest.sha256`` hashes every file,
+``source.txt`` among them. ``make views-check`` times the spine's Liberty against flat
+timing of the routed spine at its ports (verification chapter).
 
-===========================  ============================================  =========================================  =================================  ==========================
-View                         File in ``build/views``                       Built by                                   Current source                     Hand-off run and commit
-===========================  ============================================  =========================================  =================================  ==========================
-slice GDS                    ``exchange_slice/exchange_slice.gds``         ``make slice-final``                       routed slice, commit 7b58bdd       open
-spine GDS                    ``exchange_spine/final.gds``                  ``make spine-final``                       routed top, commit e323101,        open
-                                                                                                                      slice GDS in every instance
-slice LEF                    ``exchange_slice/exchange_slice.lef``         ``make slice-abstract``                    routed slice, commit 7b58bdd       open
-spine LEF                    none                                          not built                                  none                               open
-slice Liberty, SS, TT, FF    ``exchange_slice/exchange_slice_*.lib``       ``make slice-abstract``                    routed slice, commit 7b58bdd       open
-spine Liberty, SS, TT, FF    none                                          not built                                  none                               open
-slice netlist                ``exchange_slice/final.v``                    ``make slice-final``                       routed slice, commit 7b58bdd       open
-spine netlist                ``exchange_spine/final.v``                    ``make spine-final``                       routed top, commit e323101         open
-slice SPEF                   ``exchange_slice/exchange_slice.spef``        ``make slice-abstract``                    routed slice, commit 7b58bdd       open
-spine SPEF                   none                                          sign-off extraction, not collected         routed top, commit 2ee70be         open
-SDC by mode                  ``exchange_spine/exchange_spine_*.sdc``       committed in ``constraints/``              the commit of the hand-off         open
-manifest                     ``manifest.sha256``                           ``make views``                             the copy above                     open
-===========================  ============================================  =========================================  =================================  ==========================
+===========================  =============================================  ========================
+View                         File in ``build/views``                        Built by
+===========================  =============================================  ========================
+slice GDS                    ``exchange_slice/exchange_slice.gds``          ``make slice-final``
+spine GDS                    ``exchange_spine/exchange_spine.gds``          ``make spine-final``
+slice LEF                    ``exchange_slice/exchange_slice.lef``          ``make slice-abstract``
+spine LEF                    ``exchange_spine/exchange_spine.lef``          ``make views``
+slice Liberty, SS, TT, FF    ``exchange_slice/exchange_slice_*.lib``        ``make slice-abstract``
+spine Liberty, SS, TT, FF    ``exchange_spine/exchange_spine_*.lib``        ``make views``
+slice netlist                ``exchange_slice/exchange_slice.v``            ``make slice-final``
+spine netlist                ``exchange_spine/exchange_spine.v``            ``make spine-final``
+slice SPEF                   ``exchange_slice/exchange_slice.spef``         ``make views``
+spine SPEF                   ``exchange_spine/exchange_spine.spef``         ``make views``
+SDC by mode, both levels     ``LEVEL/LEVEL.sdc``, ``LEVEL/LEVEL_MODE.sdc``  committed in ``constraints/``
+source and manifest          ``source.txt``, ``manifest.sha256``            ``make views``
+===========================  =============================================  ========================
 
-Each mode's SDC reads ``exchange_spine.sdc`` beside it, which is copied with them. The spine's LEF and Liberty views are not built by the Makefile yet, so a chip that times the spine as a block needs them added before hand-off. The copy in ``build/views`` from which this page was read holds the spine of an earlier layout, not the top rebuilt on commit ``e323101``.
+The views of this release come from the routed slice of commit ``7b58bdd`` and the
+routed top built on commit ``54e1a64``, the layouts of the whole sign-off of both levels
+(README). Each mode's SDC reads the level's common file beside it, which is copied with
+them.
+
+The spine's LEF keeps the signal pins as the router writes them. Its supply pins are
+the M9 straps of VDD and VSS, on which the chip's bumps land at the points of
+``signoff/exchange_spine.toml``. It obstructs the implant layers and M1 to M6 over the
+whole die except the eight notches, where the column's clock and sync repeater blocks
+stand and the top has no cell or wire below M7, and M7 and M8 over the whole die.
+

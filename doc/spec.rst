@@ -229,11 +229,11 @@ Clock trees, scan, hold repair and routing repair have since added about 8% at b
 Level               First plan   Corrected plan  Routed layout
 ==================  ===========  ==============  ==============
 ``exchange_slice``  24,000       27,100          27,089
-``exchange_spine``  19,000       18,000          18,202
-total               213,000      235,000         234,914
+``exchange_spine``  19,000       18,000          18,793
+total               213,000      235,000         235,505
 ==================  ===========  ==============  ==============
 
-The routed counts come from ``make check-targets`` on the routed slice of commit ``7b58bdd`` and the top rebuilt on commit ``e323101``. The floorplan chapter records the counts of the earlier stages.
+The routed counts come from ``make check-targets`` on the routed slice of commit ``7b58bdd`` and the top built on commit ``54e1a64``, the layouts of the whole sign-off of both levels. The floorplan chapter records the counts of the earlier stages.
 
 Outline
 -------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run is a row of ``flow_runs.csv``: the stage it reached, worst and total setup slack at SS, hold slack, global-route overflow, router violations and cell area. Runs that decided something have a record of their own.
+Every layout run is a row of ``flow_runs.csv``: the stage it reached, worst and total setup slack at SS, hold slack, global-route overflow, router violations and cell area. A final row gives the flow's own timing in its constraints at SS and FF, and a sign-off row that of the whole run. Runs that decided something have a record of their own.
 
 .. csv-table:: Layout runs
    :file: flow_runs.csv
@@ -25,4 +25,7 @@ Record                          Decision
 ``spine_routed.rst``            turned slices on track, top routed, GDS with slices merged
 ``slice_signoff_third.rst``     slice rebuilt on the new tracks, whole sign-off
 ``spine_signoff_first.rst``     first whole sign-off of the top, four checks open
+``spine_power_grid.rst``        top grid redrawn from its current budget, sources on crossings
+``spine_signoff_second.rst``    top rebuilt, SIGNOFF PASS at the top
+``shift_timing.rst``            shift-mode timing of both levels and flat, for hand-off
 ==============================  ==========================================================

@@ -41,3 +41,7 @@ spine_routed,detailed route,,,,,DRT-0073 (8960 pins),
 spine_routed,global route,,,,1 gcell edges (1 tracks),,
 spine_routed,final,0.0195,0.000,0.0038,,0,2685.2
 spine_signoff_first,sign-off,0.073,0.000,0.006,,21040 (V6.S),2441.7
+spine_power_grid,global route,,,,1 gcell edges (1 tracks),,
+spine_power_grid,final,,,,,0,2702.9
+spine_signoff_second,final,0.0514,0.000,0.0098,,0,2791.1
+spine_signoff_second,sign-off,0.083,0.000,0.009,,0,2547.6

@@ -18,16 +18,16 @@ exchange_slice,wire_length_um,277889
 exchange_spine,bench_hop_latency_cycles,1
 exchange_spine,bench_local_latency_cycles,2
 exchange_spine,bench_receive_throughput_pct,100
-exchange_spine,cell_area_um2,2441.74
+exchange_spine,cell_area_um2,2547.61
 exchange_spine,core_area_um2,86182.1
 exchange_spine,die_area_um2,86872.9
 exchange_spine,excepted_endpoints,16
 exchange_spine,exceptions,14
-exchange_spine,hold_slack_ns,0.006257
+exchange_spine,hold_slack_ns,0.009157
 exchange_spine,max_delays_ns,10.909
 exchange_spine,period_ns,0.909
-exchange_spine,power_mw,210.029
-exchange_spine,setup_slack_ns,0.073372
-exchange_spine,synth_cells,7776
+exchange_spine,power_mw,211.886
+exchange_spine,setup_slack_ns,0.082734
+exchange_spine,synth_cells,7771
 exchange_spine,timed_endpoints,82565
-exchange_spine,wire_length_um,767178
+exchange_spine,wire_length_um,767607
