@@ -126,6 +126,8 @@ activity window        205 on phase 0, 204     205              0           204 
 
 The run on the stitched netlists of ``build/flow`` passed with 106,039 bit checks over 1,224 frames (``SPINE SCAN PASS``) in 345 s of simulation. With ``SPINE_SCAN_NETLIST`` and ``SPINE_SCAN_SLICE_NETLIST`` set to the final netlists of both levels (235,267 cells) it passed with the same counts in 352 s. ``make spine-scan-shift-selftest`` swaps the scan inputs of the second flip-flops of turn chains 104 and 107 (``swap_links.py``) and the nets at ``scan_in[0]`` and ``scan_in[12]`` of ``u_slice_2`` (``swap_slice_hops.py``) in a copy of the top netlist. The testbench fails on it with wrong bits on exactly those four chains (``SPINE SCAN FAIL``). The simulation runs without delays, so it shows connectivity and clocking, not timing, and captured data is not compared with a reference.
 
+The testbench also checks the scan enable against the controller's frame. After every rise of the ``scan_en`` port, no shift phase may rise, at the controller or at any slice's phase pins, within 2.5 ``tclk`` periods (6.25 ns), the spacing that the multicycle path of the flow's constraints assumes. The internal scan enable may fall only after whole frames, after phase 3 and at least one ``tclk`` period after the last phase has fallen, and the port's fall must never reach it. The log gives each as a ``SCAN ENABLE`` line, and the check requires them. On the final netlists of the slice of commit 7b58bdd and the top built on commit 54e1a64 the run saw 6 rises of the port, the first phase 6.25 ns after it at the earliest, and 5 falls after whole frames. ``make spine-scan-shift-rtl`` runs the same checks on the RTL, which has no chains, and ``make spine-scan-enable-selftest`` runs them on a controller that starts a frame from the port itself (``tests/cases/scan/early_phase.patch``), whose first phase then comes 3.75 ns after the port and fails.
+
 The activity window is written to ``build/sim/spine_scan/stitched/shift.vcd`` (about 830 MB) for the static IR-drop analysis in shift. It covers exactly 204 frames (2,040 ns) of steady shift, from a quarter ``tclk`` period after a rising edge of phase 0, so every phase pulses 204 times in it. The log gives it as ``ACTIVITY window 10354.375 12394.375 ns``, with ``tclk`` at 2.5 ns.
 
 ==================================  =============================================

@@ -91,11 +91,15 @@ Check                            What it holds                                  
 ``make scan-shift-check``        every chain of the stitched slice loads and unloads through the real         ``tests/cases/scan/swap_links.py``
                                  controller, with the rising edges of every group clock counted
 ``make spine-scan-shift-check``  every chain of the stitched spine, turn chains and slice chains joined,      ``tests/cases/scan/swap_links.py`` and
-                                 loads and unloads through the top's controller, with the rising edges of     ``swap_slice_hops.py`` on the top's netlist
-                                 every group clock and of every slice's ``xclk`` port counted
+                                 loads and unloads through the top's controller, with the rising edges of     ``swap_slice_hops.py`` on the top's netlist,
+                                 every group clock and of every slice's ``xclk`` port counted, and no phase   and ``tests/cases/scan/early_phase.patch``
+                                 rises within 2.5 ``tclk`` periods of the ``scan_en`` port                    on the RTL
+``make views-check``             the spine's Liberty reads no port's slack more than 1 ps above flat timing   ``tests/cases/views/shorten_hold.py``
+``make shift-ir``                static drop in shift over both levels within 3%                              a dump with its time scale compressed 1000
+                                                                                                              times, ``tests/cases/ir/off_strap.toml``
 ===============================  ===========================================================================  =============================================
 
-Each has a ``-selftest`` target that runs it on its failing case and passes only when the check fails there. ``make gating-check-selftest`` runs only the first of the gating check's two cases. The second was applied in the same way by hand, and the check then failed on the 32 injection data gates of tile 4 in the lane phases and on nothing else. The spine's shift simulation and its failing case are described in the scan chapter (scan.rst). The four-state check runs in the simulator with the kit's cell models and four-state values, with ``tile_rx_data`` left out, since data bits have no reset. Its failing case removes the reset of the clear requests: a valid bit without a reset would not serve, because its gate is open while reset is asserted and it is flushed with known values before the reset ends, whereas a clear request holds its own unknown value.
+Each has a ``-selftest`` target that runs it on its failing case and passes only when the check fails there (``make spine-scan-enable-selftest`` for the scan enable checks). ``make gating-check-selftest`` runs both of the gating check's cases, and with the second the check fails on the 32 injection data gates of tile 4 in the lane phases and on nothing else. The spine's shift simulation and its failing case are described in the scan chapter (scan.rst). The four-state check runs in the simulator with the kit's cell models and four-state values, with ``tile_rx_data`` left out, since data bits have no reset. Its failing case removes the reset of the clear requests: a valid bit without a reset would not serve, because its gate is open while reset is asserted and it is flushed with known values before the reset ends, whereas a clear request holds its own unknown value.
 
 Coverage and mutants
 --------------------
