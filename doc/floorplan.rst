@@ -120,7 +120,10 @@ tile-side area under the notch    2.3             7.2 to 9.3    3.5
 
 The densities are those of the first sign-off's workload. The drops of this grid are
 the worse of the two rails in the second whole sign-off
-(``runs/slice_signoff_second.rst``), which read 0.49% on both. Each part of the grid
+(``runs/slice_signoff_second.rst``), which read 0.49% on both. The slice of commit
+7b58bdd reads 0.57% on VDD and 0.46% on VSS at 23.16 mW at TT in its whole sign-off
+(``runs/slice_signoff_third.rst``), fed at its M6 supply pins, and
+``runs/workload_ir_slice.png`` draws that map (``make ir-maps``). Each part of the grid
 answers one part of the map:
 
 * The M5 pairs stand at most 4.608 um apart, from 3.3 um, just east of the tile
@@ -456,6 +459,12 @@ of a 19.7 mV drop. The top routes almost nothing on M7 over the slices (129 um o
 between each two pairs of the core grid, one pair every 2.592 um, joined to its M6
 straps with V6 cuts at a 0.078 um pitch and to M8. The turns and the centre channel
 keep the core grid's pairs alone, since the turn wires need M7 there.
+
+The top built on commit 54e1a64 reads 1.26% on VDD (8.81 mV at the pins of
+``u_slice_2``) and 1.40% on VSS (9.79 mV at ``u_slice_0``) at 211.9 mW at TT in its whole
+sign-off, fed at the 263 crossing points, and ``runs/workload_ir_spine.png`` draws that
+map (``make ir-maps``). The slices' own drop adds at most 0.57%, so the two levels come
+to about 1.83% on VDD and 1.86% on VSS at workload power, against 2.4%.
 
 The floorplan stage estimates the drop right after the grid, with the slices drawing
 the whole 210 mW in equal shares (``make spine-floorplan``,
