@@ -8,7 +8,7 @@ Both levels are signed off by their whole runs of the sign-off command: the slic
 
 ## Status
 
-Slice figures come from its whole run on the layout of commit 7b58bdd (`runs/slice_signoff_third.rst`). Later commits leave that layout unchanged: rebuilt on commit 5ad7ea2 the slice wrote the same DEF and netlist, and only its timing views were written again, on the parasitics that sign-off extracts. Top figures come from its whole run on the layout built on commit 54e1a64 (`runs/spine_signoff_second.rst`, `runs/signoff.csv`). Flat timing, the spine's shift simulation, the shift IR drop, the views check and the target checks ran on the same layouts of both levels. Bench, mutant and coverage figures come from the top's whole run.
+Slice figures come from its whole run on the layout of commit 7b58bdd (`runs/slice_signoff_third.rst`). Later commits leave that layout unchanged: rebuilt on commit 5ad7ea2 the slice wrote the same DEF and netlist, and only its timing views were written again, on the parasitics that sign-off extracts. Top figures come from its whole run on the layout built on commit 54e1a64 (`runs/spine_signoff_second.rst`, `runs/signoff.csv`). Flat timing, the spine's shift simulation, the shift IR drop, the views check and the target checks ran on the same layouts of both levels. Bench, mutant and coverage figures come from the top's whole run. CI (`make ci`) passed 19 of 19 steps in 19 minutes from a clean clone of commit 84f8231 with an empty HOME; later commits change documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
