@@ -112,6 +112,10 @@ phase of the frame follows one and a half periods later, so the path has three t
 the time that the constraint gives it. It stays open until a multicycle path states
 that, with an assertion of the phase spacing in the scan shift simulation.
 
+Later simulation measured the spacing at 2.5 ``tclk`` periods after the port, three
+after the launching edge, not 1.5. The multicycle path of the flow's constraints and
+the assertion of the spine's shift simulation use the measured spacing (doc/spec.rst).
+
 The GDS (``make build/flow/exchange_spine/final.gds``) takes the routed slice's own GDS
 for all eight slices: 226 cells, 1,434,862 instances. The one gcell edge over
 capacity at the global route behind the tree was one track over, with free tracks,
