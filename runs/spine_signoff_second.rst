@@ -76,5 +76,15 @@ On the same layouts (the slice of 7b58bdd and the top of 54e1a64):
 * ``make views`` and ``make views-check``: the spine's Liberty reads no port more than
   1 ps above flat timing at SS and FF.
 
-Not done: ``make signoff`` from a clean checkout with an empty build folder, and
-``signoff run --release`` at either level.
+A release run of the top on the same layouts (``signoff run signoff/exchange_spine.toml
+--release -j 8`` with the same folders, 58 minutes) passed 28 checks and failed two::
+
+  FAIL  levels       fail exchange_slice: no run of its own has judged this GDS
+  FAIL  record       fail power_mw: 26.643, recorded as 211.89 (within 4.24)
+
+At a release the levels check finds no release run of the slice on its GDS, and without
+it the slices' power is not counted, which the record check then sees. The slice's own
+release run has to come first.
+
+Not done: ``make signoff`` from a clean checkout with an empty build folder, and the
+release runs of both levels in order.

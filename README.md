@@ -4,7 +4,7 @@ Farbauti-XS is the exchange spine of one 64-tile processor column in ASAP7. In t
 
 ![Routed top built on commit 54e1a64: two columns of four slices, the turn regions above and below, scan ports above and below the centre channel](runs/spine_routed.png)
 
-Both levels are signed off by their whole runs of the sign-off command: the slice with SIGNOFF PASS in 26 checks, and the top with SIGNOFF PASS in 29 checks, timing every mode at SS and FF through the slice's views, with a static IR drop of 1.26% on VDD and 1.40% on VSS against its share of 1.8%. The project's own checks pass on the same layouts: flat timing across the hierarchy in every mode at SS and FF, the scan shift simulation of the whole spine, the IR drop in shift, the floorplan and scan check, and the target check. One target of the specification is missed and stands in `signoff/pending`: the `pclk` chain of 27 flip-flops cannot be balanced within 2% against the 50 and 51 of the `xclk` chains. `make signoff` has not yet been run from a clean checkout with an empty build folder on these layouts, and no release is recorded. The RTL is frozen at commit c35619b.
+Both levels are signed off by their whole runs of the sign-off command: the slice with SIGNOFF PASS in 26 checks, and the top with SIGNOFF PASS in 29 checks, timing every mode at SS and FF through the slice's views, with a static IR drop of 1.26% on VDD and 1.40% on VSS against its share of 1.8%. The project's own checks pass on the same layouts: flat timing across the hierarchy in every mode at SS and FF, the scan shift simulation of the whole spine, the IR drop in shift, the floorplan and scan check, and the target check. One target of the specification is missed and stands in `signoff/pending`: the `pclk` chain of 27 flip-flops cannot be balanced within 2% against the 50 and 51 of the `xclk` chains. `make signoff` has not yet been run from a clean checkout with an empty build folder, and no release is recorded: a release run of the top on the same layouts passes 28 checks but fails `levels`, since no release run of the slice has judged its GDS yet, and `record`, whose power then leaves the slices out (`runs/spine_signoff_second.rst`). The RTL is frozen at commit c35619b.
 
 ## Status
 
