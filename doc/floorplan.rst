@@ -547,9 +547,10 @@ At TT and 0.70 V the top's cells draw 2.76 mW and the slices 18.73 mW, 0.63 mW o
 the top's wires that the slices drive. The worst drop is 1.87 mV (0.27%) on VSS at the
 top's own cells, at a buffer of the ``tclk`` tree in the top turn. Run: ``make shift-ir``
 on the slice of commit 7b58bdd and the top built on commit 54e1a64, with the spine's
-shift simulation of those netlists (``build/ir/shift/report.txt``). The maps
-``runs/shift_ir_slice.png`` and ``runs/shift_ir_spine.png`` are drawn from the same
-analysis.
+shift simulation of those netlists (``build/ir/shift/report.txt``). ``make signoff`` of
+release 1.0 rebuilt the same layouts from commit 5f31f71 and gave the same figures
+(``runs/release_1.0.rst``). The maps ``runs/shift_ir_slice.png`` and
+``runs/shift_ir_spine.png`` are drawn from the same analysis in that run.
 
 The check runs in the router's solver. OpenROAD's solver, which sign-off uses, read the
 top's shift drop of the first grid four times higher (14.4 mV against 3.9 mV). Its

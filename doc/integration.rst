@@ -256,10 +256,14 @@ SDC by mode, both levels     ``LEVEL/LEVEL.sdc``, ``LEVEL/LEVEL_MODE.sdc``  comm
 source and manifest          ``source.txt``, ``manifest.sha256``            ``make views``
 ===========================  =============================================  ========================
 
-The views of this release come from the routed slice of commit ``7b58bdd`` and the
-routed top built on commit ``54e1a64``, the layouts of the whole sign-off of both levels
-(README). Each mode's SDC reads the level's common file beside it, which is copied with
-them.
+The views of release 1.0 were built by ``make signoff`` from a clean clone of commit
+``5f31f71``, on the layouts that the whole and release runs of both levels signed off
+(``runs/release_1.0.rst``, doc/release_1.0.rst). Those layouts write the same DEF as
+the routed slice of commit ``7b58bdd`` and the routed top of commit ``54e1a64``. The
+hashes of that build are ``runs/release_1.0_manifest.sha256``. A rebuild of the same
+layout gives the same hashes but for the SPEF files, whose header carries the time they
+were written, and ``source.txt``, which names the commit. Each mode's
+SDC reads the level's common file beside it, which is copied with them.
 
 The spine's LEF keeps the signal pins as the router writes them. Its supply pins are
 the M9 straps of VDD and VSS, on which the chip's bumps land at the points of

@@ -233,7 +233,7 @@ Level               First plan   Corrected plan  Routed layout
 total               213,000      235,000         235,505
 ==================  ===========  ==============  ==============
 
-The routed counts come from ``make check-targets`` on the routed slice of commit ``7b58bdd`` and the top built on commit ``54e1a64``, the layouts of the whole sign-off of both levels. The floorplan chapter records the counts of the earlier stages.
+The routed counts come from ``make check-targets`` on the routed slice of commit ``7b58bdd`` and the top built on commit ``54e1a64``, the layouts of the whole sign-off of both levels, which ``make signoff`` of release 1.0 rebuilt unchanged from commit ``5f31f71`` (``runs/release_1.0.rst``). The floorplan chapter records the counts of the earlier stages.
 
 Outline
 -------

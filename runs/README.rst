@@ -28,4 +28,5 @@ Record                          Decision
 ``spine_power_grid.rst``        top grid redrawn from its current budget, sources on crossings
 ``spine_signoff_second.rst``    top rebuilt, SIGNOFF PASS at the top
 ``shift_timing.rst``            shift-mode timing of both levels and flat, for hand-off
+``release_1.0.rst``             ``make signoff`` from a clean clone, release runs, 1.0
 ==============================  ==========================================================

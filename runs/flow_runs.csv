@@ -45,3 +45,5 @@ spine_power_grid,global route,,,,1 gcell edges (1 tracks),,
 spine_power_grid,final,,,,,0,2702.9
 spine_signoff_second,final,0.0514,0.000,0.0098,,0,2791.1
 spine_signoff_second,sign-off,0.083,0.000,0.009,,0,2547.6
+slice_release_1.0,sign-off,0.024,0.000,0.007,,0,3488.6
+spine_release_1.0,sign-off,0.083,0.000,0.009,,0,2547.6
