@@ -86,5 +86,6 @@ At a release the levels check finds no release run of the slice on its GDS, and 
 it the slices' power is not counted, which the record check then sees. The slice's own
 release run has to come first.
 
-Not done: ``make signoff`` from a clean checkout with an empty build folder, and the
-release runs of both levels in order.
+Not done in this record: ``make signoff`` from a clean checkout with an empty build
+folder, and the release runs of both levels in order. Both ran later on the same
+layouts, with SIGNOFF PASS at both levels (``release_1.0.rst``).
