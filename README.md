@@ -8,7 +8,7 @@ Release 1.0 is commit 5f31f71 (`doc/release_1.0.rst`). `make signoff` rebuilt bo
 
 ## Status
 
-Every figure comes from the `make signoff` run of release 1.0 on commit 5f31f71 (`runs/release_1.0.rst`, `runs/signoff.csv`) and was compared with it line by line. Its layouts are those of the earlier whole runs: the slice wrote the same DEF as on commit 7b58bdd and the top the same DEF as on commit 54e1a64, and both runs wrote the same figures to `runs/signoff.csv` (`runs/slice_signoff_third.rst`, `runs/spine_signoff_second.rst`). Bench, mutant and coverage figures come from the whole runs. CI (`.ci/run`, which calls `make ci`) passed on the release commit 5f31f71 when it landed, in 14 minutes; a trial from a clean clone of commit 84f8231 with an empty HOME passed 19 of 19 steps in 19 minutes. Later commits change documents and records only.
+Every figure comes from the `make signoff` run of release 1.0 on commit 5f31f71 (`runs/release_1.0.rst`, `runs/signoff.csv`) and was compared with it line by line. Its layouts are those of the earlier whole runs: the slice wrote the same DEF as on commit 7b58bdd and the top the same DEF as on commit 54e1a64, and both runs wrote the same figures to `runs/signoff.csv` (`runs/slice_signoff_third.rst`, `runs/spine_signoff_second.rst`). Bench, mutant and coverage figures come from the whole runs. CI (`.ci/run`, which calls `make ci`) passed on the release commit 5f31f71 when it landed, in 14 minutes; a trial from a clean clone of commit 02b8d54, which holds the release records, with an empty HOME passed 19 of 19 steps in 20 minutes. Later commits change documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
