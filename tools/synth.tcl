@@ -42,6 +42,13 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# the revision fields' tie cells stay, the unused one of each pair too, and their
+# outputs are not propagated as constants, so a metal change can set either value
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
