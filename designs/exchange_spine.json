@@ -11,6 +11,7 @@
     "rtl/ring_stage.sv",
     "rtl/select_path.sv",
     "rtl/receive_crossbar.sv",
+    "rtl/revision_field.sv",
     "rtl/slice_apb.sv",
     "rtl/exchange_slice.sv",
     "rtl/turn_stage.sv",

@@ -126,17 +126,31 @@ Each slice has three registers, at ``apb_paddr[11:8]`` equal to the slice number
 ======  =============  ======  =====  ===============================================================
 Offset  Name           Access  Reset  Function
 ======  =============  ======  =====  ===============================================================
-0x00    ``SLICE_ID``   RO      strap  bits 2:0 the ``slice_id`` strap, bits 11:8 ``TILES_PER_SLICE``
+0x00    ``SLICE_ID``   RO      strap  bits 2:0 the ``slice_id`` strap, bits 11:8 ``TILES_PER_SLICE``, bits 15:12 the
+                                      slice's revision
 0x04    ``LANE_EN``    RW      0xFF   bit *t* enables lane *t* of this slice
 0x08    ``VALID_ERR``  RW1C    0x00   bit *t* is set by a valid error of lane *t*, written 1 to clear
 ======  =============  ======  =====  ===============================================================
 
-``apb_paddr[11:8]`` from 8 to 15 selects no slice. Such a transfer completes with ``apb_pslverr`` high and ``apb_prdata`` zero, and writes nothing.
+``apb_paddr[11:8]`` equal to 15 selects the spine's own page, which the APB fan-out answers. It holds one register, and its other offsets read zero, ignore writes and complete without error, as in a slice.
+
+======  =============  ======  =====  ===============================================================
+Offset  Name           Access  Reset  Function
+======  =============  ======  =====  ===============================================================
+0xF00   ``SPINE_ID``   RO      fixed  bits 15:12 the spine's revision, other bits zero
+======  =============  ======  =====  ===============================================================
+
+``apb_paddr[11:8]`` from 8 to 14 selects no slice. Such a transfer completes with ``apb_pslverr`` high and ``apb_prdata`` zero, and writes nothing.
+
+Revision fields
+~~~~~~~~~~~~~~~
+
+The revision in ``SLICE_ID`` and in ``SPINE_ID`` identifies the layout of its level. Release 1.1 reads 1 at both levels (``SLICE_REVISION`` and ``SPINE_REVISION`` in ``exchange_pkg``). Each bit is driven by a tie cell of its own, with a tie cell of the other value placed beside it, so that a change of one via sets the other value without a change to the base layers (doc/floorplan.rst, section "Revision fields"). The field is read like the other bits of its register: it reads zero unless a read of its register completes.
 
 APB transfers
 -------------
 
-A slice or the unmapped decoder accepts a transfer at a ``pclk`` edge at which its select is high, its ``apb_pready`` is low and it is out of reset, whether ``apb_penable`` is high or not. At that edge a write takes effect and the read data is captured, and ``apb_pready`` is high in the next cycle. At the following edge ``apb_pready`` and ``apb_prdata`` return to zero. A transfer that follows the protocol therefore completes with no wait state, and one whose setup phase falls in reset waits with ``apb_pready`` low until the logic behind it leaves reset.
+A slice, the spine page or the unmapped decoder accepts a transfer at a ``pclk`` edge at which its select is high, its ``apb_pready`` is low and it is out of reset, whether ``apb_penable`` is high or not. At that edge a write takes effect and the read data is captured, and ``apb_pready`` is high in the next cycle. At the following edge ``apb_pready`` and ``apb_prdata`` return to zero. A transfer that follows the protocol therefore completes with no wait state, and one whose setup phase falls in reset waits with ``apb_pready`` low until the logic behind it leaves reset.
 
 Outcomes where requests meet
 ----------------------------

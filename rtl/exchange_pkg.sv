@@ -37,4 +37,9 @@ package exchange_pkg;
   localparam int SLICE_ADDR_BITS = 8;
   localparam int APB_DATA_BITS = 32;
 
+  // revision fields, set by tie cells that a metal change can swap
+  localparam int REVISION_BITS = 4;
+  localparam logic [REVISION_BITS-1:0] SLICE_REVISION = 4'd1;
+  localparam logic [REVISION_BITS-1:0] SPINE_REVISION = 4'd1;
+
 endpackage

@@ -8,6 +8,7 @@ rtl/injection_stage.sv
 rtl/ring_stage.sv
 rtl/select_path.sv
 rtl/receive_crossbar.sv
+rtl/revision_field.sv
 rtl/slice_apb.sv
 rtl/exchange_slice.sv
 rtl/turn_stage.sv

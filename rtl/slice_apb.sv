@@ -36,6 +36,7 @@ module slice_apb
   logic [TILES_PER_SLICE-1:0] clear;
   logic [TILES_PER_SLICE-1:0] error_sticky;
   logic [TILES_PER_SLICE-1:0] acknowledge;
+  logic [REVISION_BITS-1:0]   revision;
 
   // access decode
   assign accept = apb_psel & !apb_pready & apb_reset_n;
@@ -64,10 +65,18 @@ module slice_apb
     end
   end
 
+  revision_field #(
+    .WIDTH(REVISION_BITS),
+    .VALUE(SLICE_REVISION)
+  ) u_revision (
+    .value(revision)
+  );
+
   always_comb begin
     apb_prdata = '0;
     apb_prdata[TILES_PER_SLICE-1:0] = read_data;
     apb_prdata[11:8] = id_read ? 4'(TILES_PER_SLICE) : 4'h0;
+    apb_prdata[15:12] = {REVISION_BITS{id_read}} & revision;
   end
 
   // lane enables
