@@ -26,8 +26,8 @@ module apb_fanout
   logic                     answer;
   logic                     spine_accept;
   logic                     spine_ready;
-  logic                     spine_id_read;
   logic [REVISION_BITS-1:0] revision;
+  logic [REVISION_BITS-1:0] revision_read;
 
   always_ff @(posedge apb_clock) begin
     reset_n <= presetn;
@@ -55,22 +55,23 @@ module apb_fanout
   // spine page, read only
   assign spine_accept = apb_psel & (apb_slice == SPINE_PAGE) & !spine_ready & reset_n;
 
-  always_ff @(posedge apb_clock) begin
-    if (!reset_n) begin
-      spine_ready <= 1'b0;
-      spine_id_read <= 1'b0;
-    end else begin
-      spine_ready <= spine_accept;
-      spine_id_read <= spine_accept & !apb_pwrite & (apb_word == SPINE_ID_WORD);
-    end
-  end
-
+  // registered, so that the timer sees a path from each bit to the port
   revision_field #(
     .WIDTH(REVISION_BITS),
     .VALUE(SPINE_REVISION)
   ) u_revision (
     .value(revision)
   );
+
+  always_ff @(posedge apb_clock) begin
+    if (!reset_n) begin
+      spine_ready <= 1'b0;
+      revision_read <= '0;
+    end else begin
+      spine_ready <= spine_accept;
+      revision_read <= (spine_accept & !apb_pwrite & (apb_word == SPINE_ID_WORD)) ? revision : '0;
+    end
+  end
 
   // slices drive zero unless they complete. Bits that no slice register defines, and
   // the zero bits of the tile count field, are left out of the OR, because the slice's
@@ -84,7 +85,7 @@ module apb_fanout
     for (int i = 0; i < SLICES; i++) begin
       apb_prdata = apb_prdata | (slice_prdata[i] & READ_BITS);
     end
-    apb_prdata[15:12] = apb_prdata[15:12] | ({REVISION_BITS{spine_id_read}} & revision);
+    apb_prdata[15:12] = apb_prdata[15:12] | revision_read;
   end
 
   assign apb_pready = (|slice_pready) | answer | spine_ready;

@@ -37,6 +37,7 @@ module slice_apb
   logic [TILES_PER_SLICE-1:0] error_sticky;
   logic [TILES_PER_SLICE-1:0] acknowledge;
   logic [REVISION_BITS-1:0]   revision;
+  logic [REVISION_BITS-1:0]   revision_read;
 
   // access decode
   assign accept = apb_psel & !apb_pready & apb_reset_n;
@@ -58,13 +59,18 @@ module slice_apb
       apb_pready <= 1'b0;
       read_data <= '0;
       id_read <= 1'b0;
+      revision_read <= '0;
     end else begin
       apb_pready <= accept;
       read_data <= read ? read_value : '0;
       id_read <= read & (apb_word == SLICE_ID_WORD);
+      revision_read <= (read & (apb_word == SLICE_ID_WORD)) ? revision : '0;
     end
   end
 
+  // The revision is registered like the other read data. The timer takes the tie
+  // cells for constants, and a register keeps the field's output arcs in the slice's
+  // timing view, which a zero bit read straight through a gate would lose.
   revision_field #(
     .WIDTH(REVISION_BITS),
     .VALUE(SLICE_REVISION)
@@ -76,7 +82,7 @@ module slice_apb
     apb_prdata = '0;
     apb_prdata[TILES_PER_SLICE-1:0] = read_data;
     apb_prdata[11:8] = id_read ? 4'(TILES_PER_SLICE) : 4'h0;
-    apb_prdata[15:12] = {REVISION_BITS{id_read}} & revision;
+    apb_prdata[15:12] = revision_read;
   end
 
   // lane enables
