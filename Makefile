@@ -44,6 +44,8 @@ help:
 	@echo "make views-check       the spine's Liberty against flat timing at its ports"
 	@echo "make shift-timing      shift-mode timing report of both levels and flat (runs/shift_timing.rst)"
 	@echo "make ir-maps           static drop maps of both levels at workload power and in shift"
+	@echo "make revision-check    the revision fields on both final netlists and DEFs"
+	@echo "make revision-change   bit 1 of each level set to its other value by a via, compared layer by layer"
 	@echo "make signoff           both levels in full, then every own check"
 	@echo "make gating-check      gated clocks stay quiet in the compute phase"
 	@echo "make four-state-check  no control output is unknown after reset"
@@ -88,7 +90,7 @@ $(SLICE_OUT)/synth/reference.v: $(SLICE_OUT)/synth/netlist.v ;
 SLICE_FLOORPLAN := $(addprefix flow/$(SLICE)/,floorplan.tcl outline.tcl ports.tcl pins.tcl pdn.tcl) flow/common/tracks.tcl
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),2_floorplan,flow/$(SLICE)/floorplan.tcl,$(SLICE_OUT)/synth/netlist.v,$(SLICE_FLOORPLAN)))
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),3_scan,flow/common/scan_swap.tcl,$(SLICE_OUT)/2_floorplan.odb,))
-$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),4_place,flow/$(SLICE)/place.tcl,$(SLICE_OUT)/3_scan.odb,flow/$(SLICE)/ports.tcl flow/$(SLICE)/strips.tcl flow/common/reports.tcl))
+$(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),4_place,flow/$(SLICE)/place.tcl,$(SLICE_OUT)/3_scan.odb,flow/$(SLICE)/ports.tcl flow/$(SLICE)/strips.tcl flow/common/spares.tcl flow/common/reports.tcl))
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),5_groute,flow/common/groute.tcl,$(SLICE_OUT)/4_place.odb,flow/common/reports.tcl))
 
 $(SLICE_OUT)/4_place.faults.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_SDC) flow/common/checks.tcl)
@@ -142,7 +144,7 @@ $(SLICE_OUT)/8_route.odb: $(call stamp,$(SLICE_OUT)/7_groute.odb flow/common/dro
 	$(call run_layout,flow/common/droute.tcl,$(SLICE_OUT)/8_route.log,\
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/7_groute.odb STAGE_OUT=$(SLICE_OUT)/8_route \
 	  STAGE_GUIDES=$(SLICE_OUT)/7_groute.guide $(SLICE_TREE))
-$(SLICE_OUT)/final.odb: $(call stamp,$(SLICE_OUT)/8_route.odb flow/common/final.tcl $(SLICE_STAGE_FLOW))
+$(SLICE_OUT)/final.odb: $(call stamp,$(SLICE_OUT)/8_route.odb flow/common/final.tcl flow/common/revision.tcl $(SLICE_STAGE_FLOW))
 	$(call run_layout,flow/common/final.tcl,$(SLICE_OUT)/final.log,\
 	  BLOCK_DIR=flow/$(SLICE) FLOW_SDC=$(SLICE_SDC) STAGE_IN=$(SLICE_OUT)/8_route.odb STAGE_OUT=$(SLICE_OUT)/final $(SLICE_TREE))
 
@@ -269,3 +271,4 @@ include mk/targets.mk
 include mk/ir.mk
 include mk/signoff.mk
 include mk/shift_timing.mk
+include mk/revision.mk

@@ -139,6 +139,8 @@ signoff-scripts:
 	$(call step,ir-maps)
 	$(call step,views-check)
 	$(call step,shift-timing)
+	$(call step,revision-check)
+	$(call step,revision-change)
 
 signoff:
 	rm -f $(SIGNOFF_LOG)

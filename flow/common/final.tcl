@@ -7,6 +7,7 @@ load_stage
 # since decap cells laid beside finished wires can break their spacing.
 filler_placement $filler_cells
 global_connect
+source $block_dir/../common/revision.tcl
 check_placement -verbose -report_file_name $::env(STAGE_OUT).placement.txt
 flow_hook final
 

@@ -108,7 +108,8 @@ set groups [dict create]
 set tails [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SI] eq "NULL" || [kept_plain [$inst getName]]} {
+  if {[$master findMTerm SI] eq "NULL" || [kept_plain [$inst getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[string match SDFL* [$master getName]]} {

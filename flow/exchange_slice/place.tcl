@@ -36,6 +36,7 @@ flow_hook place
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $tile_side
 odb::dbBlockage_destroy $corner_side
+source $block_dir/../common/spares.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -44,6 +45,13 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# spares and the revision pairs stay where they were legalized
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 source $block_dir/../common/reports.tcl
 save_stage

@@ -37,6 +37,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach cell $laid_cells {
   $cell setPlacementStatus PLACED
 }
+source $block_dir/../common/spares.tcl
 
 estimate_parasitics -placement
 repair_design
@@ -46,6 +47,13 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+
+# spares and the revision pairs stay where they were legalized
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 source $block_dir/../common/reports.tcl
 save_stage

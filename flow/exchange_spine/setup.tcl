@@ -31,6 +31,19 @@ set place_density 0.55
 # The internal scan enable comes out of the controller's logic on a net that synthesis
 # names freely, so it is found by the select pin of the top's own clock multiplexer.
 set scan_enable_net u_control_mux.u_and_or/B2
+
+# spare clusters
+# The turn banks lie in a diagonal band across each turn region, from the die edge
+# at the outer corner to the mouth of the centre channel. Six clusters stand along
+# each band about 22 um apart, and one more by the controller at the top edge and
+# at the same place at the bottom, point-symmetric about the die's centre like the
+# banks. None is in a channel or a notch.
+set spare_clusters {
+  {28.0 357.0}  {48.0 349.0}  {68.0 339.0}  {88.0 327.0}  {104.0 315.0} {118.9 304.0} {118.9 357.0}
+  {209.9 8.2}   {189.9 16.2}  {169.9 26.2}  {149.9 38.2}  {133.9 50.2}  {118.9 61.2}  {118.9 8.2}
+}
+
+# scan chains
 set scan_plain_flops {u_reset_sync_* u_scan_clock_controller.*}
 set scan_domain_clocks {xclk pclk}
 set scan_phase_clocks {

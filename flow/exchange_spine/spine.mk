@@ -36,7 +36,7 @@ $(SPINE_OUT)/3_scan.odb: $(call stamp,$(SPINE_OUT)/2_floorplan.odb flow/common/s
 	$(call run_layout,flow/common/scan_swap.tcl,$(SPINE_OUT)/3_scan.log,\
 	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/2_floorplan.odb STAGE_OUT=$(SPINE_OUT)/3_scan)
 
-SPINE_PLACE := $(addprefix $(SPINE_FLOW)/,place.tcl turns.tcl) flow/common/reports.tcl
+SPINE_PLACE := $(addprefix $(SPINE_FLOW)/,place.tcl turns.tcl) flow/common/spares.tcl flow/common/reports.tcl
 $(SPINE_OUT)/4_place.odb: $(call stamp,$(SPINE_OUT)/3_scan.odb $(SPINE_PLACE) $(SPINE_COMMON))
 	$(call run_layout,$(SPINE_FLOW)/place.tcl,$(SPINE_OUT)/4_place.log,\
 	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/3_scan.odb STAGE_OUT=$(SPINE_OUT)/4_place)
@@ -109,7 +109,7 @@ $(SPINE_OUT)/8_route.odb: $(call stamp,$(SPINE_OUT)/7_groute.odb flow/common/dro
 	$(call run_layout,flow/common/droute.tcl,$(SPINE_OUT)/8_route.log,\
 	  $(SPINE_ENV) FLOW_SDC=$(SPINE_SHIFT_SDC) MODE_SDC=$(SPINE_FUNC_SDC) STAGE_IN=$(SPINE_OUT)/7_groute.odb STAGE_OUT=$(SPINE_OUT)/8_route \
 	  STAGE_GUIDES=$(SPINE_OUT)/7_groute.guide $(SPINE_TREE))
-$(SPINE_OUT)/final.odb: $(call stamp,$(SPINE_OUT)/8_route.odb flow/common/final.tcl $(SPINE_STAGE_FLOW))
+$(SPINE_OUT)/final.odb: $(call stamp,$(SPINE_OUT)/8_route.odb flow/common/final.tcl flow/common/revision.tcl $(SPINE_STAGE_FLOW))
 	$(call run_layout,flow/common/final.tcl,$(SPINE_OUT)/final.log,\
 	  $(SPINE_ENV) STAGE_IN=$(SPINE_OUT)/8_route.odb STAGE_OUT=$(SPINE_OUT)/final $(SPINE_TREE))
 
