@@ -44,6 +44,8 @@ help:
 	@echo "make views-check       the spine's Liberty against flat timing at its ports"
 	@echo "make shift-timing      shift-mode timing report of both levels and flat (runs/shift_timing.rst)"
 	@echo "make ir-maps           static drop maps of both levels at workload power and in shift"
+	@echo "make scan-capture-check  load, capture and unload of the final slice netlist, each captured bit against the RTL"
+	@echo "make spine-scan-capture-check  the same through the whole spine and its controller"
 	@echo "make revision-check    the revision fields on both final netlists and DEFs"
 	@echo "make revision-change   bit 1 of each level set to its other value by a via, compared layer by layer"
 	@echo "make signoff           both levels in full, then every own check"
@@ -123,6 +125,7 @@ $(SLICE_ABSTRACT)_tt.lib: $(call stamp,$(SLICE_ABSTRACT_INPUTS))
 # scan stitching, after placement
 include mk/scan.mk
 include mk/scan_spine.mk
+include mk/scan_capture.mk
 
 # clock tree, routing and the final layout
 SLICE_CTS_IN := $(SLICE_OUT)/4_stitch.odb

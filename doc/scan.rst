@@ -136,3 +136,55 @@ Scope (``read_vcd -scope``)         Design
 ``spine_shift_tb/dut``              ``exchange_spine``
 ``spine_shift_tb/dut/u_slice_N``    ``exchange_slice``, instance N from 0 to 7
 ==================================  =============================================
+
+Capture simulation
+------------------
+
+``make scan-capture-check`` and ``make spine-scan-capture-check`` load random patterns through the tester ports of the final netlists, capture, and unload. Every captured bit is compared with the value that the RTL computes from the loaded state and the inputs held during the capture, and never with the netlist. The slice netlist is driven by the RTL ``scan_clock_controller``, as in the shift simulation. The spine runs the top netlist with its own controller and the slice netlist in all eight places. Both use the kit's cell models without delays.
+
+The RTL of the same level runs beside the netlist and is clocked by the testbench alone. At the spine the testbench forces the RTL controller's three outputs (``scan_enable``, ``shift_clock`` and ``exchange_clock``), so that the reference takes exactly the two ``xclk`` capture pulses of this chapter and never depends on the controller under test. After each load the testbench forces the loaded state into the RTL registers, gives the RTL its two pulses with the same inputs as the netlist, and reads the RTL registers back as the expected state for the unload.
+
+``tests/scan/capture_chains.py`` traces every chain of the netlist from its ``scan_out`` port back to its ``scan_in`` port, through buffers and inverters and, at the top, through the slice instances. Each chain must agree with the stitching record in length and end flip-flops. The register record of synthesis (``synth/registers.tsv``) pairs each flip-flop on a chain with its RTL register and gives the polarity of its output. The run stops on a chain flip-flop without exactly one kept register, a register whose fate is other than kept, a scan flip-flop on no chain and a recorded register on a flip-flop that is on no chain. The registers of ``u_scan_clock_controller`` are the only exception, because they make the clocks that the reference replaces. Spare cells are on no chain and are skipped.
+
+================================================  ======  ===================================================
+Flip-flops off the chains                          Count   Held in the reference by
+================================================  ======  ===================================================
+slice synchronizer stages                          64      the replay of the last three frames of each load
+top reset synchronizer stages                      4       the same ``xrst_n``, ``presetn`` and capture pulses
+controller registers                               13      not modelled, the testbench gives the clocks
+================================================  ======  ===================================================
+
+The synchronizer stages load from chained registers (lane enables, clear requests, sticky errors and acknowledges) at every phase 0 edge of the shift, so their state at the capture depends on the last two frames of the load. The reference therefore replays the last three frames. It takes each phase edge in shift and then forces the chained registers to what the chains hold after that edge. With one replayed frame a slice run failed with 2,936 wrong bits, and with two it passed.
+
+For every pattern the testbench draws new inputs and holds them through the load and the capture: tile data, valid bits and selects, ring inputs and ``slice_id`` at the slice, ``exchange_en``, the APB inputs, and ``xrst_n`` and ``presetn``, each low in one pattern of four. ``pclk`` is held low, so the ``pclk`` registers keep their loaded state. At the top, ``xrst_n`` and ``presetn`` act at once on the reset synchronizers of both the netlist and the reference.
+
+One run is a flush window, 32 patterns of one load and capture each, and a last window that only unloads. Each window is as long as the longest chain. The pass line requires every chain flip-flop to be compared in every pattern. Bits that only pass through a chain shorter than the window are compared as well and counted apart.
+
+=====  ========  ==========  ======================  ======================  ==========
+Level  Patterns  Flip-flops  Captured bits compared  Changed by the capture  Simulation
+=====  ========  ==========  ======================  ======================  ==========
+slice  32        2,621       83,872                  37,362                  5 s
+spine  32        24,686      789,952                 368,803                 61 s
+=====  ========  ==========  ======================  ======================  ==========
+
+The figures are those of the release 1.1 layouts, on which both runs pass (``SCAN CAPTURE PASS``, ``SPINE SCAN CAPTURE PASS``). ``make scan-capture-selftest`` and ``make spine-scan-capture-selftest`` run the check on its failing cases and pass only where it fails.
+
+=====  ==============================================================  =================================================
+Level  Failing case                                                    Result on the release 1.1 layouts
+=====  ==============================================================  =================================================
+slice  the last gate of the receive multiplexer of tile 5, bit 14      15 of 32 captures of that register wrong
+       (``u_crossbar.g_tile[5].g_group[2].stored[3]``), stuck at 1
+slice  a controller that never sets ``first_pulse``, one pulse         2,645 bits wrong
+       a capture (``tests/cases/scan/capture_one_pulse.patch``)
+slice  a register record without ``u_clocking.exchange_phase``         the run stops before the simulation
+spine  the gate before ``u_turn_top.ring_out_valid[21]`` stuck at 1    34 bits wrong: 30 of 32 captures of that register,
+                                                                       and the slice register that loads from it at the
+                                                                       second pulse
+spine  ``D`` of the top's ``first_pulse`` flip-flop stuck at 0         234,710 bits wrong
+=====  ==============================================================  =================================================
+
+``tests/cases/scan/capture_stuck_at.py`` plants the stuck-at faults in a copy of a netlist. It finds the flip-flop of the named register through the register record, and with ``--gate`` follows its pin back through buffers and inverters to the gate that drives it.
+
+Note that the controller releases its two pulses only after three falling ``xclk`` edges have seen the scan enable low. A tester that stops ``xclk`` before then leaves the sequence half done, and the two pulses follow as soon as ``xclk`` runs again, in the middle of the next shift. The slices' group clocks take the shift phases at that time, but the top's ``xrst_n`` reset synchronizer, which the controller's ``xclk`` output clocks directly, takes both pulses. The testbench therefore keeps ``xclk`` stopped through every window without a capture. A tester program must leave ``xclk`` running after the scan enable falls until both capture pulses have come.
+
+The simulation has no delays, so it shows what the capture logic computes and not whether it meets timing at speed. The ``pclk`` registers never capture, since ``pclk`` is held low in every test mode. The patterns are random, and the check gives no fault coverage figure. No ATPG pattern set exists. A fault on one register's input shows only in the patterns that open its clock gate and load the other value, 15 of 32 for the receive register above.
