@@ -42,7 +42,7 @@ check-floorplan-selftest:
 CI_OUT = $(BUILD)/ci
 CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci-bench-slice ci-bench-spine ci-early-slice ci-early-spine
+.PHONY: ci-bench-slice ci-bench-spine ci-early-slice ci-early-spine ci-scan-capture
 
 ci-bench-slice:
 	signoff run signoff/$(SLICE).toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/slice_bench
@@ -56,6 +56,10 @@ ci-early-slice: $(SLICE_PLACED_DB)
 ci-early-spine: $(SPINE_NETLIST)
 	signoff run signoff/$(SPINE).toml --early $(SPINE_NETLIST) --out $(CI_OUT)/spine_early
 
+# the capture check and its failing cases on the stitched slice, which has no tree yet
+ci-scan-capture: $(SLICE_OUT)/4_stitch.odb
+	$(MAKE) --no-print-directory scan-capture-check scan-capture-selftest CAPTURE_SLICE_NETLIST=$(SLICE_OUT)/4_stitch.v
+
 # continuous integration
 # three lanes run side by side, each step in a lane after the one before it, and
 # every step runs after a failed one too, so one run shows all that is broken
@@ -63,7 +67,7 @@ CI_PLACE ?= $(SLICE_OUT)/4_place.faults.txt
 CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
 CI_LANE_SLICE ?= ci-bench-slice
 CI_LANE_SPINE ?= ci-bench-spine spine-scan-shift-rtl spine-scan-enable-selftest
-CI_LANE_FLOW ?= $(CI_PLACE) $(SLICE_OUT)/4_stitch.odb $(CI_EQUIVALENCE) scan-shift-check scan-shift-selftest \
+CI_LANE_FLOW ?= $(CI_PLACE) $(SLICE_OUT)/4_stitch.odb $(CI_EQUIVALENCE) scan-shift-check scan-shift-selftest ci-scan-capture \
   ci-early-slice ci-early-spine check-floorplan-slice check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest \
   four-state-check four-state-check-selftest
 
