@@ -32,7 +32,7 @@ help:
 	@echo "make spine-cts         clock tree of the top, balanced to the slices' insertion delay"
 	@echo "make spine-groute-cts  global route behind the tree, with repair in every mode"
 	@echo "make spine-images      pictures of the top under runs/"
-	@echo "make check-targets     hold buffers, SLVT and the cell total of all levels"
+	@echo "make check-targets     hold buffers, SLVT and the cell total of all levels, spares apart and their reach"
 	@echo "make shift-ir          static drop in shift over both levels, from the spine's shift simulation"
 	@echo "make shift-ir-images   IR maps of the slice and the top in shift under runs/"
 	@echo "make flat-timing       flat timing of the spine, MODE=func|capture|shift CORNER=ss|ff"
@@ -42,6 +42,7 @@ help:
 	@echo "make spine-scan-enable-tree-selftest  the scan enable tree's check fails on a held enable"
 	@echo "make views             hand-off views of both levels under build/views"
 	@echo "make views-check       the spine's Liberty against flat timing at its ports"
+	@echo "make views-compare     outline, pins, pin order and ports of both levels' views against release 1.0"
 	@echo "make shift-timing      shift-mode timing report of both levels and flat (runs/shift_timing.rst)"
 	@echo "make ir-maps           static drop maps of both levels at workload power and in shift"
 	@echo "make scan-capture-check  load, capture and unload of the final slice netlist, each captured bit against the RTL"
@@ -275,3 +276,4 @@ include mk/ir.mk
 include mk/signoff.mk
 include mk/shift_timing.mk
 include mk/revision.mk
+include mk/views_compare.mk

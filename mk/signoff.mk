@@ -142,6 +142,8 @@ signoff-scripts:
 	$(call step,shift-ir)
 	$(call step,ir-maps)
 	$(call step,views-check)
+	$(call step,views-compare)
+	$(call step,views-compare-selftest)
 	$(call step,shift-timing)
 	$(call step,revision-check)
 	$(call step,revision-change)

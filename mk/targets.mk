@@ -12,7 +12,7 @@ TARGETS_SPINE_DEF ?= $(SPINE_OUT)/$(call latest_stage,$(SPINE_OUT),$(TARGETS_SPI
 
 .PHONY: check-targets check-targets-selftest flat-timing flat-timing-selftest
 
-# hold buffers, SLVT share and the placed cells of all levels
+# hold buffers, SLVT share, spare cells and their reach, and the placed cells of all levels
 TARGETS_PENDING ?= signoff/pending
 check-targets:
 	@mkdir -p $(TARGETS_OUT)

@@ -24,8 +24,9 @@ set corner_width 12.0
 
 # spare clusters
 # A grid of 6 by 4 over the core between the port-buffer strips, 18.06 um by 11.95 um,
-# so that no cell lies more than 15 um (Manhattan) from a cluster. The point that
-# falls in the notch is left out, and the one on its east edge moves 3.5 um east.
+# so that no point of the core lies more than 15 um (Manhattan) from a cluster's anchor.
+# The point that falls in the notch is left out, the two below it move down so that
+# their upper row stays under it, and the one on its east edge moves 3.5 um east.
 set spare_clusters {
   {9.57 9.75}  {27.63 9.75}  {45.69 9.75}  {63.75 9.75}  {81.81 9.75}  {99.87 9.75}
   {9.57 21.70} {27.63 21.70} {45.69 21.70} {63.75 21.70} {81.81 21.70} {99.87 21.70}

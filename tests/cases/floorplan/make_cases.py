@@ -19,14 +19,20 @@ CHAIN_LENGTH = 4
 CELL_SIZE = {
     "SDFHx1_ASAP7_75t_R": 1350, "DFFHQNx1_ASAP7_75t_R": 1080, "ICGx1_ASAP7_75t_R": 972,
     "AO22x1_ASAP7_75t_R": 486, "INVx1_ASAP7_75t_R": 162, "BUFx2_ASAP7_75t_R": 270,
-    "BUFx24_ASAP7_75t_R": 1620,
+    "BUFx24_ASAP7_75t_R": 1620, "NAND2x1_ASAP7_75t_R": 324, "TIELOx1_ASAP7_75t_R": 162,
 }
+
+# spare clusters in um, four in the slice's core below and beside the notch and three
+# in each of the spine's turn regions
+SLICE_SPARES = [(10.0, 5.0), (60.0, 5.0), (60.0, 30.0), (90.0, 45.0)]
+SPINE_SPARES = [(40.0, 20.0), (104.0, 30.0), (170.0, 20.0), (40.0, 300.0), (104.0, 290.0), (170.0, 300.0)]
+SPARE_MIX = [("flop", "SDFHx1_ASAP7_75t_R", 2), ("nand2", "NAND2x1_ASAP7_75t_R", 2), ("inv", "INVx1_ASAP7_75t_R", 1)]
 
 SLICE_SETTINGS = {
     "utilization": "0.50", "notch_share": "0.10", "aspect": "2.0", "core_margin": "0.54",
-    "tile_band": "2.7", "signal_layers": "M2-M6", "clock_layers": "M4-M6",
+    "tile_band": "2.7", "signal_layers": "M2-M6", "clock_layers": "M4-M6", "spare_clusters": SLICE_SPARES,
 }
-SPINE_SETTINGS = {"signal_layers": "M2-M7", "clock_layers": "M4-M7"}
+SPINE_SETTINGS = {"signal_layers": "M2-M7", "clock_layers": "M4-M7", "spare_clusters": SPINE_SPARES}
 
 
 class Layout:
@@ -44,6 +50,11 @@ class Layout:
         self.utilization = 0.5
         self.unstitched = False
         self.intruder = False
+        self.spare_anchors = []
+        self.spare_clocks = [f"group_clock_{group}" for group in range(4)]
+        self.spares = []
+        self.logic = []
+        self.moved = {}
 
     def connect(self, net, *connections):
         self.nets.setdefault(net, []).extend(connections)
@@ -98,7 +109,12 @@ class Layout:
 
 def write_settings(folder, settings):
     os.makedirs(folder, exist_ok=True)
-    lines = [f"set {name} {value}" for name, value in settings.items()]
+    lines = []
+    for name, value in settings.items():
+        if isinstance(value, list):
+            lines += [f"set {name} {{"] + [f"  {{{x:g} {y:g}}}" for x, y in value] + ["}"]
+        else:
+            lines.append(f"set {name} {value}")
     lines.append("set_routing_layers -signal $signal_layers -clock $clock_layers")
     with open(os.path.join(folder, "setup.tcl"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -140,6 +156,33 @@ def take_middle(slots, count):
         raise SystemExit(f"{count} pins for {len(slots)} places")
     first = (len(slots) - count) // 2
     return slots[first:first + count]
+
+
+def lay_spares(layout, clock_nets, chained=()):
+    # Each cluster is laid in one row from its anchor, with its inputs on the cluster's tie
+    # net, the flip-flops' clocks on the listed nets in turn and the outputs open. A spare
+    # that a case puts on a chain is connected by its chain instead.
+    flops = 0
+    for index, (x, y) in enumerate(layout.spare_anchors):
+        name = f"spare_{index:02d}"
+        tie = f"{name}_tie"
+        cursor = round(x * UNITS)
+        level = round(y * UNITS) // ROW * ROW
+        cells = [(f"{name}_{kind}_{number}", master) for kind, master, count in SPARE_MIX for number in range(count)]
+        cells.append((f"{name}_hold", "TIELOx1_ASAP7_75t_R"))
+        for cell, master in cells:
+            layout.spares.append((cell, master, cursor, level))
+            cursor += CELL_SIZE[master]
+            if not clock_nets:
+                continue
+            if master.startswith("SDFH") and cell not in chained:
+                layout.connect(clock_nets[flops % len(clock_nets)], (cell, "CLK"))
+                layout.connect(tie, (cell, "SI"), (cell, "D"), (cell, "SE"))
+                flops += 1
+            elif master.startswith("TIELO"):
+                layout.connect(tie, (cell, "L"))
+            elif not master.startswith("SDFH"):
+                layout.connect(tie, (cell, "A"))
 
 
 def good_slice():
@@ -237,17 +280,22 @@ def good_slice():
     for chain in range(CHAINS):
         clock = "group_clock_apb" if chain == 0 else f"gated_clock_{chain % 4}"
         layout.chains.append([clock] * CHAIN_LENGTH)
+    layout.spare_anchors = list(SLICE_SPARES)
     return layout, notch
 
 
 def finish_slice(layout):
     layout = copy.deepcopy(layout)
+    chained = {entry[1] for clocks in layout.chains for entry in clocks if isinstance(entry, tuple)}
+    lay_spares(layout, layout.spare_clocks, chained)
     for chain, clocks in enumerate(layout.chains):
         source_net = f"scan_in[{chain}]"
         layout.connect(source_net, ("PIN", source_net))
         for position, clock in enumerate(clocks):
-            flop = f"u_chain_{chain}_{position}"
-            layout.cells.append((flop, "SDFHx1_ASAP7_75t_R"))
+            # a chained spare is named by the case and already laid
+            clock, flop = clock if isinstance(clock, tuple) else (clock, f"u_chain_{chain}_{position}")
+            if not flop.startswith("spare_"):
+                layout.cells.append((flop, "SDFHx1_ASAP7_75t_R"))
             layout.connect(clock, (flop, "CLK"))
             layout.connect("scan_en", (flop, "SE"))
             layout.connect(f"{flop}_q" if layout.unstitched else source_net, (flop, "SI"))
@@ -261,6 +309,7 @@ def finish_slice(layout):
     # fill the rows to half the notched core with unconnected logic
     core = sum(sites * SITE * ROW for _, _, sites in layout.rows)
     used = sum(CELL_SIZE[master] * ROW for _, master in layout.cells)
+    used += sum(CELL_SIZE[master] * ROW for _, master, _, _ in layout.spares)
     wanted = int(core * layout.utilization) - used
     big = CELL_SIZE["BUFx24_ASAP7_75t_R"] * ROW
     small = CELL_SIZE["BUFx2_ASAP7_75t_R"] * ROW
@@ -279,6 +328,16 @@ def finish_slice(layout):
             cursor = x
         layout.components[name] = (master, cursor, y, "N" if row_index % 2 == 0 else "FS")
         cursor += width
+    for name, master, x, y in layout.spares:
+        layout.components[name] = (master, x, y, "N" if (y // ROW) % 2 == 0 else "FS")
+    return layout
+
+
+def finish_spine(layout):
+    layout = copy.deepcopy(layout)
+    lay_spares(layout, [])
+    for name, master, x, y in layout.spares + layout.logic:
+        layout.components[name] = (master, x, y, "N")
     return layout
 
 
@@ -324,6 +383,12 @@ def good_spine(slice_notch):
     xs = tracks(12, 96, centre - 20000, centre + 20000)
     for (name, direction), x in zip(control, take_middle(xs, len(control))):
         layout.pins[name] = {"direction": direction, "ports": [("M5", (-12, -19, 12, 19), (x, die[3] - 19))]}
+
+    # a few turn registers in each turn region, and the spare clusters
+    for index in range(8):
+        y = 10 * ROW if index < 4 else die[3] - 30 * ROW
+        layout.logic.append((f"u_turn_register_{index}", "SDFHx1_ASAP7_75t_R", 30000 + 20000 * (index % 4), y))
+    layout.spare_anchors = list(SPINE_SPARES)
     return layout
 
 
@@ -427,6 +492,23 @@ def unstitch(layout):
     layout.unstitched = True
 
 
+def spares_on_phase_zero(layout):
+    # the eight spare flip-flops would take phase 0 from 25.9% to 28.7% if they counted
+    layout.spare_clocks = ["group_clock_0"]
+
+
+def no_spares(layout):
+    layout.spare_anchors = []
+
+
+def spare_into_notch(layout):
+    layout.moved["spare_01_nand2_0"] = (5000, DIE_HEIGHT - 3000)
+
+
+def spare_into_chain(layout):
+    layout.chains[5].insert(2, ("gated_clock_1", "spare_02_flop_1"))
+
+
 SLICE_CASES = [
     ("good", None, None, {}),
     ("utilization_low", "utilization", fill_less, {}),
@@ -451,6 +533,12 @@ SLICE_CASES = [
     ("chain_mixes_phases", "scan chains", mix_phases, {}),
     ("chain_unbalanced", "scan chains", lengthen_chain, {}),
     ("chains_unstitched", "scan chains", unstitch, {}),
+    ("spares_apart_from_phases", None, spares_on_phase_zero, {}),
+    ("spares_missing", "spare cells", no_spares, {}),
+    ("spare_in_notch", "spare cells", spare_into_notch, {}),
+    ("anchor_in_notch", "spare cells", None, {"spare_clusters": SLICE_SPARES + [(10.0, 45.0)]}),
+    ("spare_clusters_unset", "spare cells", None, {"spare_clusters": None}),
+    ("spare_in_chain", "scan chains", spare_into_chain, {}),
 ]
 
 
@@ -478,6 +566,27 @@ def tile_pin_on_west(layout):
     move_pin(layout, "tile_rx_data[1700]", to=(42, 100000))
 
 
+def floorplan_only(layout):
+    layout.spare_anchors = []
+    layout.logic = []
+
+
+def spine_without_spares(layout):
+    layout.spare_anchors = []
+
+
+def spare_into_centre_channel(layout):
+    layout.moved["spare_00_nand2_0"] = (DIE_WIDTH + 20000 + 5000, 150000)
+
+
+def spare_into_stacked_channel(layout):
+    layout.moved["spare_03_inv_0"] = (50000, 60000 + DIE_HEIGHT + 3000)
+
+
+def spare_into_slice_notch(layout):
+    layout.moved["spare_04_flop_0"] = (25000, 60000 + DIE_HEIGHT - NOTCH_HEIGHT + 1000)
+
+
 SPINE_CASES = [
     ("good", None, None, {}),
     ("slice_turned", "slice placement", turn_slice, {}),
@@ -486,6 +595,12 @@ SPINE_CASES = [
     ("notch_m3_open", "notch keep-out", open_notch_m3, {}),
     ("tile_pin_wrong_edge", "pin sides", tile_pin_on_west, {}),
     ("signal_on_m8", "routing layers", None, {"signal_layers": "M2-M8"}),
+    ("floorplan_only", None, floorplan_only, {}),
+    ("spares_missing", "spare cells", spine_without_spares, {}),
+    ("spare_in_centre_channel", "spare cells", spare_into_centre_channel, {}),
+    ("spare_in_stacked_channel", "spare cells", spare_into_stacked_channel, {}),
+    ("spare_in_notch", "spare cells", spare_into_slice_notch, {}),
+    ("anchor_in_channel", "spare cells", None, {"spare_clusters": SPINE_SPARES + [(124.0, 150.0)]}),
 ]
 
 
@@ -507,6 +622,11 @@ def write_case(folder, layout, settings, level):
         if layout.intruder:
             master, _, _, orient = layout.components["u_logic_0"]
             layout.components["u_logic_0"] = (master, 5000, DIE_HEIGHT - 3000, orient)
+    else:
+        layout = finish_spine(layout)
+    for name, (x, y) in layout.moved.items():
+        master, _, _, orient = layout.components[name]
+        layout.components[name] = (master, x, y, orient)
     layout.write(os.path.join(folder, "design.def"))
     write_settings(os.path.join(folder, "flow"), settings)
 
