@@ -108,3 +108,38 @@ Second review
      - medium
      - ``shift_clk_out`` forwards shift phase 0 to a spine port. ``scan_in`` and ``scan_out`` are constrained against it, and ``scan_en`` against ``tclk``.
      - The top's whole sign-off: timing in ``shift`` and the budgets of ``scan_in`` and ``scan_out`` against ``shift_clk_out`` pass (``runs/spine_signoff_second.rst``). ``runs/shift_timing.rst`` gives the tester's timing at those ports.
+
+Release 1.1
+-----------
+
+The spare cells and the revision fields of release 1.1 change the layout and the APB read path of both levels. The cases below came up in trial builds of those changes, each from a report of the flow, and were fixed before the release's layouts were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Spare flip-flops with their clock pins tied leave 46 unclocked registers in the slice (``check_setup`` of the flow), which the sign-off's check of the constraints refuses.
+     - high
+     - Each spare flip-flop shares the clock net of the flip-flop nearest its cluster, so it sits at a leaf of an existing tree. Its data, scan and enable pins stay tied low.
+     - The whole sign-off of both levels (timing and constraints). ``make check-targets`` counts the spare flip-flops apart.
+   * - R3-2
+     - Spare flip-flops hung on the four group clocks themselves made the tree builder reach them from the group roots. The slice's tree grew from 187 to 279 buffers, its latency by about 44 ps, and the flow's setup slack fell from 18.1 to 2.7 ps.
+     - medium
+     - As R3-1, at the nearest flip-flop's leaf net. The build with that and the fix of R3-3 gave 232 buffers and 23.0 ps.
+     - The slice's whole sign-off (timing in every mode).
+   * - R3-3
+     - A revision bit read through a gate straight to ``apb_prdata`` is a constant to the timer, since it comes from a tie cell. The slice's timing view then has no arc for the bits that read 0, and at the top ``apb_prdata[13]`` to ``[15]`` are unconstrained endpoints.
+     - high
+     - The revision is registered with the other read data at the edge that accepts the transfer, at both levels, so each bit has a clocked path to its port. The read timing of the register is unchanged.
+     - The top's whole sign-off (constraints and APB port budgets). Bench run ``apb``.
+   * - R3-4
+     - An M2 obstruction that reached 14 nm past the second tie cell of a revision pair kept a neighbour's pin from its access, and detailed routing ended with two shorts against the obstruction.
+     - medium
+     - Each pair has a filler site to its east, which holds no pin, and the obstruction ends inside it.
+     - Detailed routing of both levels ends clean. ``make revision-check`` and ``make revision-change``.

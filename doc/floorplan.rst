@@ -243,6 +243,134 @@ laid beside finished wires they can break spacing rules. The GDS is the final DE
 with the kit's cell layouts, written by KLayout with the platform's layer map and
 with every cell kept as an instance.
 
+Spare cells
+-----------
+
+A late fix that may change only the metal layers can use only cells that already
+stand in the base layers, so both levels carry clusters of spare cells. Each cluster
+holds what a typical fix needs, a register, the common gates and buffers to repair
+the timing of a changed net.
+
+==============  ========================  =====  ==============================================================================
+Spare           Cell                      Count  Use
+==============  ========================  =====  ==============================================================================
+scan flip-flop  ``SDFHx1``                2      a missing or extra pipeline register
+NAND, NOR       ``NAND2x1``, ``NOR2x1``   2, 2   gating and decode terms
+inverter        ``INVx1``                 2      polarity, and the select of the multiplexer below
+AOI, OAI        ``AOI21x1``, ``OAI21x1``  1, 1   complex terms
+and-or          ``AO22x1``                1      a 2:1 multiplexer with a spare inverter, since the kit has no multiplexer cell
+exclusive or    ``XOR2x1``                1      parity and compare terms
+buffer          ``BUFx2``, ``BUFx6f``     1, 1   timing repair of a changed net, at two strengths
+tie cell        ``TIEHIx1``, ``TIELOx1``  1, 1   a constant
+==============  ========================  =====  ==============================================================================
+
+A further ``TIELOx1`` (``spare_NN_hold``) ties every spare input of its cluster low,
+and every spare output is left open. The 17 cells take 7.6 um of row, laid in two
+rows about the cluster's anchor right after global placement, so that legalization
+moves them only as far as the logic around them needs. The spares keep their cells
+and places through every later stage: they are kept from repair, fixed after
+legalization, and the scan stitching skips them, so no spare flip-flop is in a chain.
+
+The spare flip-flops' clock pins are on the tree, not tied. Each shares the clock
+net of the flip-flop nearest its cluster, which is a leaf net of that flip-flop's
+clock gate, so the tree builder balances it with its neighbours and the level's
+timing covers it. A tied clock pin would leave an unclocked register, which the
+sign-off's check of the constraints refuses. A fix that needs a register can then
+take one that is already clocked and timed, and a metal change, which cannot add
+clock buffers, does not have to reach a clock net at all. A fix in another clock
+domain moves the clock pin to a leaf net of that domain nearby. The price is one
+clock pin a spare flip-flop, which the clock power of the level counts. The data,
+scan and enable pins are tied low, so a spare flip-flop never toggles its output.
+
+Grid
+~~~~
+
+In the slice the clusters stand on a grid of 6 by 4 over the core between the
+port-buffer strips, 18.06 um by 11.95 um apart, so that every bit column, the injection
+and receive registers on the tile side, the APB block and the clocking at the east
+edge lie within half a pitch in each direction of a cluster. The grid point that falls
+in the notch is left out, the two below it move down to 32.4 um so that their upper
+row stays under the notch, and the one on the notch's east edge moves 3.5 um east.
+
+In the top the logic lies in the two turn regions, where each turn bank forms a
+diagonal band from the outer corner of its region to the mouth of the centre channel,
+and in the controller at the top edge. Six clusters stand along each band about 22 um
+apart, one by the controller and one at the same place at the bottom, point-symmetric
+about the die's centre like the banks. No spare stands in a notch, a stacked channel,
+the centre channel or an edge gap (``make check-floorplan``).
+
+=========================  ================  ================  ==========================
+Quantity                   Slice             Top               All levels
+=========================  ================  ================  ==========================
+clusters                   23                14                8 x 23 + 14
+spare cells                391               238               3,366 (8 x 391 + 238)
+flip-flops, gates, ties    46, 276, 69       28, 168, 42
+spare cell area            47.3 um2          28.8 um2
+share of placed cells      1.43% of 27,382   1.25% of 18,995   1.41% of 238,051
+=========================  ================  ================  ==========================
+
+``make check-targets`` counts the spares apart from the logic and holds each level's
+share between 1% and 2%. The hold buffers, the SLVT share and the planned size of
+235,000 cells are measured on the logic alone, as in release 1.0, so the spares do not
+move them. The logic holds 234,685 placed cells (8 x 26,991 + 18,757).
+
+The reach of the clusters is measured from the centre of every register of a level to
+the centre of the nearest spare flip-flop and of the nearest spare gate (any spare that
+is neither a flip-flop nor a tie), as a Manhattan distance.
+
+======================================  ===============  ===============  ========
+Registers                               Flip-flop,       Gate,            Reach
+                                        largest / mean   largest / mean
+======================================  ===============  ===============  ========
+slice, 2,685 registers                  16.4 / 7.7 um    15.4 / 6.6 um    20 um
+top, 3,715 registers in the turn        22.9 / 9.5 um    20.0 / 7.9 um    30 um
+regions
+top, 20 registers in the centre         116.7 / 82.0 um  115.5 / 81.0 um  130 um
+channel
+======================================  ===============  ===============  ========
+
+On the grid alone no point of the slice's core lies more than 15 um from a cluster's
+anchor. The flip-flops sit at one end of their cluster's rows, which adds up to about
+2 um. In the top's turn regions the largest distance lies between two clusters of a
+band, and the turn banks' control registers move with placement (20.2 and 22.9 um in
+two trial builds), so their reach is 30 um.
+
+Placement puts 20 of the top's control registers in the centre channel: the two reset
+synchronizers, the top's exchange-phase and reset registers, the drain counter and
+control registers of the top turn bank and the APB fan-out's registers, which serve
+both columns from the middle. No spare may stand there, so these registers reach the
+clusters at the channel's mouths, at (118.9, 61.2) and (118.9, 304.0) um. A register
+in the middle of the channel lies (304.0 - 61.2) / 2 + 6.0 = 127.4 um from either,
+which sets their reach of 130 um. A fix there needs up to about 120 um of new wire.
+That is harmless on the ``pclk`` paths of the fan-out, whose period is 10 ns, but on an
+``xclk`` path its delay must be judged by the timing run of the fix.
+
+The figures are those of the final layouts of release 1.1 (``make check-targets``). In
+shift the spare flip-flops are clocked by the phases of their neighbours. The slice's 46
+fall 14, 10, 12 and 10 on phases 0 to 3, and the 27% limit of each phase is held on
+the 2,685 functional flip-flops, which take 26.3%, 24.6%, 24.6% and 24.6%
+(``make check-floorplan``).
+
+Revision fields
+---------------
+
+Each level's revision field (doc/interface.rst) comes from a pair of tie cells for
+every bit, ``u_revision.g_bit[b].u_high`` and ``u_low``. Synthesis keeps both cells
+and does not propagate their constant, so a bit that reads 0 leaves the same gate
+and net as one that reads 1 (``make revision-check``). The cell that drives the bit
+and the other one are fixed side by side in one row at placement, near the bit's
+reader, with a filler site to the east. While routing, an obstruction on M2 keeps
+the track between the two output pins free, and keeps the via off the part of the
+driving pin that the other pin does not reach. The final stage removes the
+obstruction and draws the bit's M2 wire from its via across the other pin, to the
+end of the M2 cover that a via there would need (``flow/common/revision.tcl``,
+which writes the via and its other place to ``final.revision.txt``).
+
+Setting a bit to its other value is then the move of one V1 via from one pin to
+the other. ``make revision-change`` makes that change to bit 1 of each level in a
+copy of the final DEF and compares the GDS of both. They differ in V1 alone, and
+the base layers and every other metal are the same.
+
 Size
 ----
 

@@ -1,7 +1,7 @@
 Scan
 ====
 
-Both levels use mux-D full scan with the ASAP7 ``SDFH`` flip-flop, which has only an inverting output, so every hop of a chain inverts. Each slice has 52 chains (``SLICE_SCAN_CHAINS``): 51 in the ``xclk`` domain, 50 or 51 flip-flops long, and one ``pclk`` chain of 27. A chain stays within one clock domain and one shift phase. The chains are stitched by location after placement, and a shift simulation of the stitched netlist loads and unloads every chain through the real clock controller and group clock multiplexers.
+Both levels use mux-D full scan with the ASAP7 ``SDFH`` flip-flop, which has only an inverting output, so every hop of a chain inverts. Each slice has 52 chains (``SLICE_SCAN_CHAINS``): 51 in the ``xclk`` domain, 50 or 51 flip-flops long, and one ``pclk`` chain of 31. A chain stays within one clock domain and one shift phase. The chains are stitched by location after placement, and a shift simulation of the stitched netlist loads and unloads every chain through the real clock controller and group clock multiplexers.
 
 Shift groups
 ------------
@@ -29,7 +29,7 @@ The select groups are set in ``exchange_pkg`` (``SELECT_GROUP``, ``SELECT_MOVED_
 Chain plan
 ----------
 
-The chain length is the mean rounded up, 2,617 scanned flip-flops over 52 chains, which gives 51. Each group then fills as few chains as that allows, and the sum must equal the ports. Chains of 50 or 51 flip-flops are within 2% of each other, so a group of *n* flip-flops in *c* chains needs 50 *c* <= *n* <= 51 *c*.
+The chain length is the mean rounded up, 2,621 scanned flip-flops over 52 chains, which gives 51. Each group then fills as few chains as that allows, and the sum must equal the ports. Chains of 50 or 51 flip-flops are within 2% of each other, so a group of *n* flip-flops in *c* chains needs 50 *c* <= *n* <= 51 *c*.
 
 With all selects on groups 2 and 3, the ``xclk`` groups held 598, 648, 672 and 672 flip-flops. None of these counts fits: 598 lies between 11 chains (at most 561) and 12 (at least 600), 648 below 13 chains (650), and 672 between 13 (663) and 14 (700). Moving the selects of two tiles of copy 0 to group 0 and two tiles of copy 2 to group 1 gives 610, 660, 660 and 660.
 
@@ -40,7 +40,7 @@ Group          Flip-flops   Chains  Lengths                        ``scan_in``, 
 ``xclk`` 1     660          13      10 of 51, 3 of 50              12 to 24
 ``xclk`` 2     660          13      10 of 51, 3 of 50              25 to 37
 ``xclk`` 3     660          13      10 of 51, 3 of 50              38 to 50
-``pclk``       27           1       27                             51
+``pclk``       31           1       31                             51
 =============  ===========  ======  =============================  ==============================
 
 Within a group the longer chains come first. Phase shares count every flip-flop of the slice, the unscanned synchronizer stages included, because each one takes its phase's edge in shift.
@@ -48,7 +48,7 @@ Within a group the longer chains come first. Phase shares count every flip-flop 
 =====  ==========  ========  ===================  =====  =====
 Phase  ``xclk``    ``pclk``  Synchronizer stages  All    Share
 =====  ==========  ========  ===================  =====  =====
-0      610         27        64                   701    26.1%
+0      610         31        64                   705    26.3%
 1      660                                        660    24.6%
 2      660                                        660    24.6%
 3      660                                        660    24.6%
@@ -56,7 +56,7 @@ Phase  ``xclk``    ``pclk``  Synchronizer stages  All    Share
 
 Every phase is within the 27% of the specification.
 
-The ``pclk`` chain misses the 2% balance. The ``pclk`` domain has 27 flip-flops and a chain may not leave its domain, so a 2% balance would hold every chain of the slice to exactly 27 flip-flops, and 2,590 ``xclk`` flip-flops do not divide by 27. The 51 ``xclk`` chains are within 2% of each other (50 to 51), and the miss stays listed in ``signoff/pending`` under ``check_floorplan.slice.scan_chains``. Since every chain is shifted for as many frames as the longest one, the short chain costs no test time.
+The ``pclk`` chain misses the 2% balance. The ``pclk`` domain has 31 flip-flops and a chain may not leave its domain, so a 2% balance would hold every chain of the slice to 31 or 32 flip-flops, and the 2,590 ``xclk`` flip-flops would need 82 chains and ports where the slice has 51. The 51 ``xclk`` chains are within 2% of each other (50 to 51), and the miss stays listed in ``signoff/pending`` under ``check_floorplan.slice.scan_chains``. Since every chain is shifted for as many frames as the longest one, the short chain costs no test time.
 
 Unscanned flip-flops
 --------------------
@@ -94,7 +94,7 @@ Spine chains
 
 The top joins chain *i* of the four slices of each column in ring order. Spine chains 0 to 51 run through slices 0 to 3 and chains 52 to 103 through slices 4 to 7, which makes 200 to 204 ``xclk`` flip-flops a chain and 108 on the two ``pclk`` chains. The turn banks have ``TURN_SCAN_CHAINS`` = 12 chains each, ports 104 to 127.
 
-A turn bank holds 1,854 scan flip-flops: 454 on phase 0 (with its six control registers), 504 on phase 1 (with the 56 valid bits) and 448 on each of phases 2 and 3. Ten chains would leave two phases with two chains each, 224 flip-flops long, longer than the slices' 204, so the turn chains would set the shift length of the spine. Twelve chains a bank, three a phase, keep every turn chain within 168. The top's three ``pclk`` registers (the APB reset register and the fan-out's reset and answer registers) end spine chain 51, the west column's ``pclk`` chain, which becomes 111 flip-flops long. The turn banks are stitched after the top's placement by the same script as the slices, three chains a phase in each bank, 149 to 168 flip-flops long (run spine_scan_turns).
+A turn bank holds 1,854 scan flip-flops: 454 on phase 0 (with its six control registers), 504 on phase 1 (with the 56 valid bits) and 448 on each of phases 2 and 3. Ten chains would leave two phases with two chains each, 224 flip-flops long, longer than the slices' 204, so the turn chains would set the shift length of the spine. Twelve chains a bank, three a phase, keep every turn chain within 168. The top's eight ``pclk`` registers (the APB reset register, the fan-out's reset, answer and ready registers and its four revision registers) end spine chain 51, the west column's ``pclk`` chain, which becomes 132 flip-flops long. The turn banks are stitched after the top's placement by the same script as the slices, three chains a phase in each bank, 149 to 168 flip-flops long (run spine_scan_turns).
 
 Shift simulation
 ----------------
@@ -112,7 +112,7 @@ shift, capture, shift  104, 104, 104, 104, 102                                 2
 
 The run on the stitched slice of ``build/scan`` passed with 8,043 bit checks over 306 frames (``SCAN PASS``). ``make scan-shift-selftest`` swaps the scan inputs of the second flip-flops of chains 0 and 12 in a copy of the netlist (``tests/cases/scan/swap_links.py``), and the bench fails on it with wrong bits at ``scan_out[0]`` and ``scan_out[12]`` (``SCAN FAIL``).
 
-``make spine-scan-shift-check`` simulates the whole spine (``tests/scan/spine_shift_tb.sv``), the stitched top netlist with the stitched slice netlist in all eight places, 219,162 cells. The top's netlist holds the scan clock controller, so the testbench drives only the spine's ``tclk``, ``xclk``, ``scan_mode`` and ``scan_en`` ports and holds ``pclk`` low. ``tests/scan/spine_chain_table.py`` builds the expected chains from the stitching records of both levels and from the top's stitching log, which alone lists the three ``pclk`` flip-flops at the end of chain 51. Spine chains 0 to 103 are 200 to 204 flip-flops long except chains 51 (111) and 103 (108), and the 24 turn chains are 149 to 168.
+``make spine-scan-shift-check`` simulates the whole spine (``tests/scan/spine_shift_tb.sv``), the stitched top netlist with the stitched slice netlist in all eight places, 219,162 cells. The top's netlist holds the scan clock controller, so the testbench drives only the spine's ``tclk``, ``xclk``, ``scan_mode`` and ``scan_en`` ports and holds ``pclk`` low. ``tests/scan/spine_chain_table.py`` builds the expected chains from the stitching records of both levels and from the top's stitching log, which alone lists the eight ``pclk`` flip-flops at the end of chain 51. Spine chains 0 to 103 are 200 to 204 flip-flops long except chains 51 (132) and 103 (124), and the 24 turn chains are 149 to 168.
 
 The run shifts with ``xclk`` running, captures and shifts again, loads and unloads three patterns, and ends with the activity window. Bits that entered before the capture are not checked. Rising edges are counted at the five group clocks of every slice, the four group clocks of each turn bank, the top's ``xclk`` and ``pclk`` multiplexers, the controller's ``xclk`` output, every slice's ``xclk`` port and ``shift_clk_out``.
 

@@ -225,6 +225,8 @@ The requirements estimate the design at about 204,000 placed cells. ``TILES_PER_
 
 Clock trees, scan, hold repair and routing repair have since added about 8% at both levels. The planned size is therefore corrected to the routed design, which is 15% above the estimate. The design is neither padded nor cut to meet 204,000 cells, since the tile count is the only accepted lever on size and every cell serves the function. ``make check-targets`` holds the placed total within 5% of the corrected size, 223,250 to 246,750 cells, and prints the estimate beside it. Placed counts leave out fill, tap and end-cap cells.
 
+The planned size counts the logic. Spare cells for a metal-only change come on top of it and are counted apart: 23 clusters of 17 cells in each slice and 14 at the top, 391 and 238 cells, 3,366 in all, about 1.4% of the planned size (doc/floorplan.rst, section "Spare cells").
+
 ==================  ===========  ==============  ==============
 Level               First plan   Corrected plan  Routed layout
 ==================  ===========  ==============  ==============
@@ -248,4 +250,4 @@ Level               Die (um)                          Core rows (um)            
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c35619b``, and every later commit carries the same ``rtl/``. After the freeze an RTL change needs a reason from a sign-off report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit ``c35619b``. After the freeze an RTL change needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.1 changes it once, for the revision fields of both levels (commit ``d83faa0``), and the outline, the pins and the port lists stay those of release 1.0.

@@ -77,27 +77,44 @@ Both benches end with ``BENCH PASS`` as their last line and stop with ``BENCH FA
 Own checks
 ----------
 
-===============================  ===========================================================================  =============================================
-Check                            What it holds                                                                Failing case
-===============================  ===========================================================================  =============================================
-``make gating-check``            every ring, turn, injection, select and receive gate pulses exactly once a   ``tests/cases/gating/short_drain.patch``,
-                                 cycle of the phase and drain window and never in a compute-phase window.     a drain window one cycle short.
-                                 In two more phases with complementary lane enables, the injection and        ``tests/cases/gating/lane_enable_ignored.patch``,
-                                 receive data gates of a disabled lane stay closed                            tile 4's injection data gate without its lane
-``make four-state-check``        no control output of the spine (``tile_rx_valid``, ``apb_pready``,           ``tests/cases/four_state/clear_reset.patch``,
-                                 ``apb_pslverr``, ``apb_prdata``, ``scan_out``, ``shift_clk_out``) is         clear requests without reset
-                                 unknown after reset, through traffic, register reads and each reset alone
-``make check-floorplan``         utilization, keep-outs, pin sides, routing layers, phase shares and chains   ``tests/cases/floorplan/``
-``make scan-shift-check``        every chain of the stitched slice loads and unloads through the real         ``tests/cases/scan/swap_links.py``
-                                 controller, with the rising edges of every group clock counted
-``make spine-scan-shift-check``  every chain of the stitched spine, turn chains and slice chains joined,      ``tests/cases/scan/swap_links.py`` and
-                                 loads and unloads through the top's controller, with the rising edges of     ``swap_slice_hops.py`` on the top's netlist,
-                                 every group clock and of every slice's ``xclk`` port counted, and no phase   and ``tests/cases/scan/early_phase.patch``
-                                 rises within 2.5 ``tclk`` periods of the ``scan_en`` port                    on the RTL
-``make views-check``             the spine's Liberty reads no port's slack more than 1 ps above flat timing   ``tests/cases/views/shorten_hold.py``
-``make shift-ir``                static drop in shift over both levels within 3%                              a dump with its time scale compressed 1000
-                                                                                                              times, ``tests/cases/ir/off_strap.toml``
-===============================  ===========================================================================  =============================================
+====================================  =============================================================================  ==============================================
+Check                                 What it holds                                                                  Failing case
+====================================  =============================================================================  ==============================================
+``make gating-check``                 every ring, turn, injection, select and receive gate pulses exactly once a     ``tests/cases/gating/short_drain.patch``,
+                                      cycle of the phase and drain window and never in a compute-phase window.       a drain window one cycle short.
+                                      In two more phases with complementary lane enables, the injection and          ``tests/cases/gating/lane_enable_ignored.patch``,
+                                      receive data gates of a disabled lane stay closed                              tile 4's injection data gate without its lane
+``make four-state-check``             no control output of the spine (``tile_rx_valid``, ``apb_pready``,             ``tests/cases/four_state/clear_reset.patch``,
+                                      ``apb_pslverr``, ``apb_prdata``, ``scan_out``, ``shift_clk_out``) is           clear requests without reset
+                                      unknown after reset, through traffic, register reads and each reset alone
+``make check-floorplan``              utilization, keep-outs, pin sides, routing layers, phase shares and chains     ``tests/cases/floorplan/``
+                                      with the spare flip-flops counted apart, and no spare cell or cluster anchor
+                                      in a notch or a channel
+``make scan-shift-check``             every chain of the stitched slice loads and unloads through the real           ``tests/cases/scan/swap_links.py``
+                                      controller, with the rising edges of every group clock counted
+``make spine-scan-shift-check``       every chain of the stitched spine, turn chains and slice chains joined,        ``tests/cases/scan/swap_links.py`` and
+                                      loads and unloads through the top's controller, with the rising edges of       ``swap_slice_hops.py`` on the top's netlist,
+                                      every group clock and of every slice's ``xclk`` port counted, and no phase     and ``tests/cases/scan/early_phase.patch``
+                                      rises within 2.5 ``tclk`` periods of the ``scan_en`` port                      on the RTL
+``make scan-capture-check``           32 patterns loaded, captured and unloaded through the tester ports of the      ``tests/cases/scan/capture_stuck_at.py`` on a
+                                      final slice netlist, every captured bit compared with the RTL's value for the  receive multiplexer gate,
+                                      loaded state and the held inputs                                               ``tests/cases/scan/capture_one_pulse.patch``
+``make spine-scan-capture-check``     the same on the final netlists of the spine, through the top's controller      ``capture_stuck_at.py`` on a turn bank gate
+                                                                                                                     and on the top's ``first_pulse``
+``make views-check``                  the spine's Liberty reads no port's slack more than 1 ps above flat timing     ``tests/cases/views/shorten_hold.py``
+``make views-compare``                the outline, every pin's name, direction, layer and shape, the pin order       ``tests/cases/views/break_views.py``
+                                      along each edge, and the ports of the Liberty and netlist views of both
+                                      levels, against release 1.0
+``make shift-ir``                     static drop in shift over both levels within 3%                                a dump with its time scale compressed 1000
+                                                                                                                     times, ``tests/cases/ir/off_strap.toml``
+``make check-targets``                hold buffers, SLVT and the planned size on the logic alone, the spares' share  ``tests/cases/targets/``
+                                      of each level and their reach from every register
+``make revision-check``               every revision bit of both final netlists has its tie pair, one cell driving   ``tests/cases/revision/fold_bit.py`` and a
+                                      a gate and the other open, all bits read by the same gate, the value of the    package that asks for 3
+                                      RTL, and its via and M2 wire in the DEF
+``make revision-change``              bit 1 of each level set to its other value in a copy of the final DEF changes  ``tests/cases/revision/move_cell.py``, a tie
+                                      the GDS in V1 alone                                                            cell moved by one site
+====================================  =============================================================================  ==============================================
 
 Each has a ``-selftest`` target that runs it on its failing case and passes only when the check fails there (``make spine-scan-enable-selftest`` for the scan enable checks). ``make gating-check-selftest`` runs both of the gating check's cases, and with the second the check fails on the 32 injection data gates of tile 4 in the lane phases and on nothing else. The spine's shift simulation and its failing case are described in the scan chapter (scan.rst). The four-state check runs in the simulator with the kit's cell models and four-state values, with ``tile_rx_data`` left out, since data bits have no reset. Its failing case removes the reset of the clear requests: a valid bit without a reset would not serve, because its gate is open while reset is asserted and it is flushed with known values before the reset ends, whereas a clear request holds its own unknown value.
 
@@ -162,7 +179,8 @@ Not verified yet
 ----------------
 
 * The slice bench's ``shift`` run on a netlist: it models functional loading in shift and does not apply once the scan multiplexers are in place.
-* Whether a shift followed by a capture gives the receive outputs the values that the chains and the capture define. Neither the bench nor the shift simulations compare captured data with a reference.
+* Capture at speed. The capture simulations (scan.rst, section "Capture simulation") compare every captured bit with the RTL on the final netlists, but without delays, and the ``pclk`` registers never capture in them.
+* Test coverage. There is no ATPG pattern set and no fault coverage figure. The capture simulations use 32 random patterns a level.
 
 Targets measured by the project
 -------------------------------
@@ -183,13 +201,31 @@ SLVT            cells of the SLVT threshold (masters ending in ``_SL``) over    
                 all cells, for each level and for all levels
 placed cells    eight times the slice's cells plus the spine's own cells        235,000 within
                                                                                 5%
+spare cells     cells named ``spare_*`` over the level's placed cells, for      1% to 2%, and
+                each level and for all levels                                   some at every
+                                                                                level
+spare reach     largest distance from a register to the nearest spare           slice 20 um,
+                flip-flop and to the nearest spare gate                         top 30 um in
+                                                                                the turn
+                                                                                regions, 130 um
+                                                                                in the centre
+                                                                                channel
 ==============  ==============================================================  ==============
+
+Spare cells are the instances named ``spare_NN_KIND_I`` and ``spare_NN_hold``. They are counted apart, and the hold buffer share, the SLVT share and the placed cells above are measured on the logic alone, as in release 1.0. Registers are the cells with a clock pin and no gated clock output, which leaves the clock gates out. The check measures the distance from each register that is not a spare to the nearest spare flip-flop and to the nearest spare gate, as a Manhattan distance between cell centres. At the top the registers in the centre channel, where no spare may stand, are held apart from those in the turn regions (floorplan.rst, section "Spare cells").
 
 Hold repair names every buffer or delay cell that it inserts ``hold`` and a number, in every stage where it runs. In the slice these are the clock tree stage, which repairs with ``scan_en`` free so that functional and shift paths are repaired together, the stage in the shift constraints, global routing and the repair after detailed routing. In the spine they are the stages in the shift and in the functional constraints and those after them. Cells inserted for either mode therefore count. Setup repair (``rebuffer``), the port buffers (``input``, ``output``) and the clock tree (``clkbuf``) use names of their own.
 
 Cells are the placed standard cells without taps, end caps, fill and decap, and at the spine without the slice instances. The cell area includes taps and end caps, as the flow's design area does, so that the two can be compared. Each DEF is held to its reports: the number of components and the total area must match the cell report, and the area without fill must match the design area. A mismatch, a master without a LEF, a cell that is not placed, a missing report or a DEF cut short makes the run fail as unreadable.
 
 The requirements estimate the size at about 204,000 cells. The tile count, the only accepted lever on size, moves the total in steps of about 48,000 cells near eight tiles, and was set once at the first synthesis to the count nearest the estimate. The check holds the placed total within 5% of the planned size corrected to the routed design, 235,000 cells (223,250 to 246,750, compared in whole cells), and prints the estimate of 204,000 beside it without judging it. The correction and its reason stand in the specification (spec.rst).
+
+Views against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` compares the views under ``build/views`` that ``make views`` wrote with those of release 1.0: the LEF's class, size, origin and obstructions, every pin's name, direction, use, layer and shape, the order of the signal pins along each edge, the ports of the SS, TT and FF Liberty views (pins, buses with their bit range, supply pins) and the port list of the netlist with its directions, ranges and order. Release 1.0 is read from ``tests/cases/views/release_1.0.txt``, a table written by ``make views-table VIEWS_REFERENCE=FOLDER`` from the release's views. The table names the sha256 of each file it was read from, and the check fails unless each is listed in ``runs/release_1.0_manifest.sha256``. The slice's LEF closes M1 to M6 over its whole box and so does not show the notch, which the check sees only in the top's obstructions. The timing arcs of the Liberty views are not compared.
+
+``make views-compare-selftest`` runs the check on a linked copy of the views, which must pass, and on three copies with one change each, which must fail on it: ``ring_in_data[5]`` of the slice moved 0.36 um east past its neighbours (pins and pin order), ``apb_psel`` of the top renamed in the LEF (pins and pin order), and ``exchange_en`` renamed in the slice's netlist (netlist ports).
 
 Flat timing
 ~~~~~~~~~~~
@@ -268,9 +304,12 @@ Failing cases
 Target                              Failing cases
 ==================================  ======================================================================
 ``make check-targets-selftest``     ``tests/cases/targets/make_cases.py``: a slice and spine that meet every
-                                    target, one at exactly 28% SLVT and one at exactly 246,750 cells, and
-                                    copies with hold buffers at 8.1%, SLVT at 28.01%, 246,751, 218,000 and
-                                    204,000 cells, and six that cannot be read
+                                    target, one at exactly 28% SLVT and one at exactly 246,750 cells, each
+                                    with spares beside the logic, and copies with hold buffers at 8.1%, SLVT
+                                    at 28.01%, 246,751, 218,000 and 204,000 cells, no spares at the slice or
+                                    the top, 2.45% and 0.93% spares, spare flip-flops or gates in three
+                                    clusters alone, the top's spares 200 um from its turn registers, a
+                                    control register 229 um from a spare, and six that cannot be read
 ``make flat-timing-selftest``       ``tests/cases/targets/make_flat_cases.py``: a spine of one register a
                                     slice that passes, the same with a hop of 40 buffers, with a slice
                                     port of another width and without the slice's parasitics
