@@ -50,6 +50,8 @@ help:
 	@echo "make revision-check    the revision fields on both final netlists and DEFs"
 	@echo "make revision-change   bit 1 of each level set to its other value by a via, compared layer by layer"
 	@echo "make signoff           both levels in full, then every own check"
+	@echo "make repeat-check      both levels built twice from this checkout, final DEF and netlist compared"
+	@echo "make repeat-check-selftest  the repeat check fails on a second build that differs"
 	@echo "make gating-check      gated clocks stay quiet in the compute phase"
 	@echo "make four-state-check  no control output is unknown after reset"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
@@ -95,6 +97,9 @@ $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),2_floorplan,flow/$(SLICE)/floor
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),3_scan,flow/common/scan_swap.tcl,$(SLICE_OUT)/2_floorplan.odb,))
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),4_place,flow/$(SLICE)/place.tcl,$(SLICE_OUT)/3_scan.odb,flow/$(SLICE)/ports.tcl flow/$(SLICE)/strips.tcl flow/common/spares.tcl flow/common/reports.tcl))
 $(eval $(call layout_stage,$(SLICE),$(SLICE_SDC),5_groute,flow/common/groute.tcl,$(SLICE_OUT)/4_place.odb,flow/common/reports.tcl))
+
+# the stage writes its DEF beside its database, and the spine's floorplan reads it
+$(SLICE_OUT)/4_place.def: $(SLICE_OUT)/4_place.odb ;
 
 $(SLICE_OUT)/4_place.faults.txt: $(call stamp,$(SLICE_OUT)/4_place.odb $(SLICE_SDC) flow/common/checks.tcl)
 	$(call run_layout,flow/common/checks.tcl,$(SLICE_OUT)/4_place.checks.log,\
@@ -277,3 +282,4 @@ include mk/signoff.mk
 include mk/shift_timing.mk
 include mk/revision.mk
 include mk/views_compare.mk
+include mk/repeat.mk

@@ -763,30 +763,65 @@ the controller at the top edge down to the bottom bank.
 ==========  ============  =======  ==============  ===========
 Level       Cell          Buffers  Fanout at most  Span at most
 ==========  ============  =======  ==============  ===========
-leaf        ``BUFx4``     265      20              30 um
-branch      ``BUFx6f``    47       8               60 um
+leaf        ``BUFx4``     263      20              30 um
+branch      ``BUFx6f``    48       8               60 um
 group       ``BUFx8``     9        6               100 um
 trunk       ``BUFx12f``   6        in series       80 um apart
 ==========  ============  =======  ==============  ===========
 
-The tree reaches 3,799 pins: 3,713 SE pins of scan flip-flops, 66 SE pins of the turn
-banks' clock gates, 10 selects of the group and top clock multiplexers, the eight
-slices' ``scan_en`` pins, one inverter of the multiplexers' select logic and the
-controller's first capture stage. Every sign-off mode holds the enable constant, so no
+The tree reaches 3,813 pins: the SE pins of the top's scan flip-flops, 66 SE pins of
+the turn banks' clock gates, the selects of the 10 group and top clock multiplexers,
+the 10 inverters of their select logic, the eight slices' ``scan_en`` pins and the
+controller's first capture stage (release 1.1, ``4_scan_enable.scan_enable.txt``). Every sign-off mode holds the enable constant, so no
 mode's repair sees it, and the flow's own constraints leave it free, so their repairs
 would buffer it again. The tree's cells and nets are therefore marked dont-touch and
 reach the routed layout unchanged. The stage fails if a sink is not reached, a fanout
 exceeds 20, a pin's slew exceeds 160 ps at SS on the placement's estimate, or the
 constraints give the enable no arrival. ``make spine-scan-enable-tree-selftest`` runs it
 on constraints that hold ``scan_mode`` low (``tests/cases/flow/scan_enable_held.sdc``)
-and requires that failure. Its legalization does not repeat exactly: two runs on the
-same input placed about a dozen tree buffers differently, with the same tree.
+and requires that failure.
+
+The sinks are taken in the order of their pin names and the old buffers in the order
+of their instance names. The median split keeps the incoming order of loads that share
+a coordinate, and 3,695 of the 3,808 sinks of release 1.0 shared a row with another
+sink of the same cell, so without a fixed order the tree followed the order in which
+the database lists a net's pins. That order shows neither in the netlist nor in the
+placement. On a copy of the stitched top of release 1.0 whose enable nets list their
+pins in reverse, the stage gave 53 of the 318 buffers other loads, and legalization
+then moved six more tree buffers and 87 other cells. In name order both databases give
+the same DEF and netlist. This is the cause found for the tree that release 1.0 saw
+legalized differently in two runs. The runs themselves could not be repeated: 42 runs
+of the stage on one copy of its input, at 1 to 15 threads and under other allocator
+and address settings, all wrote the same DEF. All old buffers are now removed before
+their nets, because a net that still fed a later buffer was left behind without pins,
+as 94 nets were in release 1.0.
 
 The flow's electrical report lifts every case analysis for the slew, capacitance and
 fanout checks alone and sets it again after them, since the timer leaves constant nets
 out of those checks and sign-off does not. On the top of the first whole sign-off it
 lists the same 51 SE pins of the bottom turn bank as sign-off, at 441 ps against
 sign-off's 433 ps, in all three modes.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Each stage of both levels writes the same database, DEF and netlist when it runs again
+on the same input at the same thread count (``THREADS``, 8 by default). The DEF and
+GDS writers put no date into their files, so the final layouts of two builds can be
+compared byte for byte. ``make repeat-check`` builds both levels twice from the same
+checkout, side by side in ``build/repeat/a`` and ``build/repeat/b``, and compares the
+final DEF and the final netlist of each level. It prints one PASS or FAIL line per
+level and fails on a failed build, a missing file or a byte that differs. On a
+difference it also names the first stage whose DEF differs. It is a step of
+``make signoff``.
+
+``make repeat-check-selftest`` builds the slice twice, the second time with flow hooks
+(``tests/cases/repeat/mirrored_filler.tcl``) that mirror one filler cell after the fill.
+The check must then report the slice's final DEF as different and its netlists as
+equal, and it must fail again once the second build's netlist is removed.
+
+Detailed routing has a time limit of 5,400 s, which no build has come near. A run that
+reached it would stop on the clock rather than on a repeatable state.
 
 Clock tree
 ~~~~~~~~~~

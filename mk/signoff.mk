@@ -146,7 +146,11 @@ signoff-scripts:
 	$(call step,views-compare-selftest)
 	$(call step,shift-timing)
 	$(call step,revision-check)
+	$(call step,revision-check-selftest)
 	$(call step,revision-change)
+	$(call step,revision-change-selftest)
+	$(call step,repeat-check)
+	$(call step,repeat-check-selftest)
 
 signoff:
 	rm -f $(SIGNOFF_LOG)

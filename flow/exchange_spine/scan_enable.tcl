@@ -57,18 +57,37 @@ while {[llength $nets]} {
 }
 puts "scan enable: [llength $sinks] sinks behind [llength $old_buffers] buffers"
 
+# The median split keeps the database's order among loads that share a coordinate, so
+# sinks and old buffers are taken in name order. The tree then follows the netlist and
+# the placement alone, not the order in which the database lists a net's pins.
+proc by_name {objects name} {
+  lmap pair [lsort -index 0 [lmap object $objects {list [$name $object] $object}]] {lindex $pair 1}
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc inst_name {inst} {
+  $inst getName
+}
+set sinks [by_name $sinks pin_name]
+set old_buffers [by_name $old_buffers inst_name]
+
 # old buffers
+# Their nets go only once every old buffer has gone, since a net that still fed a later
+# buffer would otherwise be left without pins.
 foreach sink $sinks {
   if {[$sink getNet] ne $root_net} {
     $sink disconnect
     $sink connect $root_net
   }
 }
+set old_nets [lmap buffer $old_buffers {[$buffer findITerm Y] getNet}]
 foreach buffer $old_buffers {
-  set output [[$buffer findITerm Y] getNet]
   odb::dbInst_destroy $buffer
-  if {[llength [$output getITerms]] == 0} {
-    odb::dbNet_destroy $output
+}
+foreach net $old_nets {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 
