@@ -113,13 +113,12 @@ load_ff = 4.0
 
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[12]",
-         "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]",
-         "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]",
-         "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]",
-         "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]",
-         "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
-reason = "read data bits that no register of a slice drives read zero"
+names = ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[16]", "apb_prdata[17]",
+         "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]",
+         "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]",
+         "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
+         "apb_prdata[30]", "apb_prdata[31]"]
+reason = "read data bits that no register of a slice drives read zero, and the zero bits of the tile count field"
 
 [[allow]]
 what = "unread_input"
