@@ -104,7 +104,7 @@ endef
 # simulation with the kit's cell models: run_sim FILELISTS FILES TOP LOG
 SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELLS := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-             $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
+             $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 define run_sim
 mkdir -p $(dir $(4)) && $(SIM_EXE) sim -nospecify $(addprefix -v ,$(SIM_CELLS)) $(addprefix -f ,$(1)) $(2) --top $(3) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 endef
