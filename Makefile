@@ -52,6 +52,8 @@ help:
 	@echo "make signoff           both levels in full, then every own check"
 	@echo "make repeat-check      both levels built twice from this checkout, final DEF and netlist compared"
 	@echo "make repeat-check-selftest  the repeat check fails on a second build that differs"
+	@echo "make bench-mode-pulse  the spine bench's run with scan_mode pulsed low, outside the specification"
+	@echo "make bench-selftest    the spine bench fails on each patch of tests/cases/bench"
 	@echo "make gating-check      gated clocks stay quiet in the compute phase"
 	@echo "make four-state-check  no control output is unknown after reset"
 	@echo "make ci-flow           slice through placement, its checks and the equivalence proof"
@@ -283,3 +285,4 @@ include mk/shift_timing.mk
 include mk/revision.mk
 include mk/views_compare.mk
 include mk/repeat.mk
+include mk/bench.mk

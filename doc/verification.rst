@@ -19,10 +19,13 @@ hops       every select, and one word from each tile to every receiver at its la
 window     first and last accepted cycles on the longest path, one cycle outside, drain window   DR-2, DR-4
 lanes      lane enables written in mid-traffic, in and out of the phase                           DR-10
 errors     single-cycle valid error, clear and back-to-back reads, set and clear together        DR-11
-apb        back-to-back transfers to every slice and to the unmapped slice numbers               DR-1
+apb        back-to-back transfers to every slice, to the unmapped slice numbers 8 to 14 and to   DR-1
+           the spine page, ``SLICE_ID`` and ``SPINE_ID`` with their revisions
 xreset     ``xrst_n`` alone in mid-traffic, first accepted transmit, reset during a clear        DR-6, DR-10
-preset     ``presetn`` alone, a transfer waiting through it, first access after it               DR-10
-scan       capture pulses, shift frames on ``shift_clk_out``, capture timing and reset release   DR-3
+preset     ``presetn`` alone, a slice transfer and a ``SPINE_ID`` read waiting through it,       DR-10
+           first access after it
+scan       capture pulses, shift frames on ``shift_clk_out``, capture timing and reset release,  DR-3
+           the first exchange after ``scan_mode`` falls
 random     two seeds of phases, lane writes, reads, clears, resets and selects mixed             all
 =========  ====================================================================================  ============
 
@@ -55,6 +58,61 @@ third pulse     at edge 4, in all eight windows         outputs changed on three
 
 The run passes on the RTL and in both levels' gate-level runs from three random starts and from all ones: on the top's synthesized and final netlists with the slices in RTL (``signoff run signoff/exchange_spine.toml --only bench,gatesim``), and on the spine in RTL with the slice's synthesized netlist, and then its final netlist with stitched chains, in all eight places (``signoff run signoff/exchange_slice.toml --only gatesim``), each on the frozen layouts of both levels.
 
+Revision fields
+~~~~~~~~~~~~~~~
+
+The model answers ``SLICE_ID`` with ``SLICE_REVISION`` in bits 15:12, and the spine page (``apb_paddr[11:8]`` equal to 15) with ``SPINE_REVISION`` in bits 15:12 of ``SPINE_ID`` at offset 0x00 and zero at every other offset, always with ``apb_pslverr`` low. Like a slice, the page ignores ``apb_paddr[1:0]``. The ``apb`` run reads ``SLICE_ID`` of every slice, and on the spine page it reads and then writes offsets 0x00, 0x01, 0x04, 0x06, 0x08, 0x0B, 0x0C and 0xFC. It then reads ``SPINE_ID`` again after those writes and between reads of slice 0 and of page 8, and checks that no ``LANE_EN`` has changed. Pages 8 to 14 must still answer with ``apb_pslverr`` high and zero data. The ``preset`` run starts a ``SPINE_ID`` read in reset, and the read must complete at edge *r* + 5, as a slice read does. Since the model checks ``apb_prdata`` in every ``pclk`` cycle, a revision bit that shows outside its own read fails at once.
+
+The expected revisions come from ``exchange_pkg``, so the benches follow a new release's values without change, and a wrong value in the package is not theirs to find. ``tests/cases/bench/inverted_revision.patch`` joins every revision bit to the tie cell of the other value. The spine bench's ``apb`` and ``preset`` runs and the slice bench's ``resets`` and ``shift`` runs fail on it. The fan-out and slice of the release 1.0 RTL, which answer page 15 as unmapped, fail the ``apb``, ``preset``, ``scan`` and ``random`` (seed 1) runs.
+
+First exchange after test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its capture without a shift, the ``scan`` run closes the exchange phase, raises ``scan_mode`` and holds ``scan_en`` low for 8 ``tclk`` and 8 ``xclk`` cycles, in which the receive outputs must hold. It lowers ``scan_mode`` while ``xclk`` is low, and ``exchange_en`` rises in the same cycle, the first one whose edge reaches the registers. Every tile sends to its own receiver in each cycle. The words of that cycle and the next are refused, and the word sent two cycles after the fall is the first one received, two cycles later still. ``tests/cases/bench/late_exchange_clock.patch`` makes the controller's ``xclk`` multiplexer follow ``scan_mode`` two falling edges late, and the ``scan`` run fails on it, in these checks and in others.
+
+Mutant 92 and the ``mode_pulse`` run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 92 of the spine's control draw takes ``scan_mode`` out of the reset of ``enable_seen`` and of no other register, so ``enable_seen`` follows the third falling-edge stage in every mode. While ``scan_mode`` is low, the internal scan enable is low, ``first_pulse`` and ``capture_enable`` are held clear and the controller's multiplexer passes ``xclk``, so the mutant changes no output in ``func``. After four falling ``xclk`` edges with ``scan_mode`` low, the three stages and ``enable_seen`` are zero in both designs, which are then the same.
+
+The outputs differ exactly when ``scan_mode`` is low at the falling edge at which the last high value leaves the third stage, and high again at the next falling edge. The design then clears ``enable_seen`` and releases no capture pulse. The mutant releases two, at the first two rising ``xclk`` edges after ``scan_mode`` rises. Both controllers were simulated side by side, in a simulation of the controller alone that is not kept in the repository, under 79,948 random ``scan_mode`` pulses and random ``scan_en`` changes, with ``xclk`` and ``tclk`` running. Their outputs differed after 7,291 pulses, only on ``exchange_clock``, never while ``scan_mode`` was low, and each time after ``scan_mode`` had been low for at most three falling ``xclk`` edges (3.63 ns at most).
+
+The same simulation ended a shift of 12 ``tclk`` edges and held ``scan_mode`` low over some of the falling ``xclk`` edges after the internal scan enable fell, edge 1 being the first to sample it low, so that the third stage loses the high level at edge 3. Rising edges at ``exchange_clock`` from the fall on, those that the multiplexer passes while ``scan_mode`` is low included:
+
+=============================  ======  ======
+``scan_mode`` low over edges   Design  Mutant
+=============================  ======  ======
+none                           2       2
+2                              3       3
+2 and 3                        2       4
+3                              1       3
+3 and 4                        2       2
+4                              1       1
+1 to 3                         3       5
+2 to 4                         3       3
+=============================  ======  ======
+
+No stimulus that the specification allows shows the mutant, for two reasons:
+
+* The interface chapter (interface.rst, section "Spine ports") gives ``scan_mode`` as static, and the specification (spec.rst, section "Modes") gives it one value in each mode. A low pulse of at most three ``xclk`` cycles between two periods of test mode is no mode of the design.
+* The specification (spec.rst, section "Scan clock controller") states: "After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles each with ``scan_en`` low before the first shift, so that the controller starts from its idle state." The mutant's two pulses come within the first two ``xclk`` cycles after ``scan_mode`` rises, where the controller's state is left open.
+
+The earliest exchange after ``scan_mode`` falls, which the ``scan`` run checks, passes on the mutant, as do the other ten runs of the spine bench.
+
+The ``mode_pulse`` run applies the forbidden stimulus. It is not among the plusargs of ``designs/exchange_spine.json``, so sign-off, gate-level simulation and coverage do not run it, and it is run on the RTL alone. It ends eight shift windows of 9 to 16 ``tclk`` edges, one at every point of a frame, with ``xrst_n`` low from the rise of ``scan_en`` and released where the internal scan enable falls. It lowers ``scan_mode`` 0.1 ns after the second falling ``xclk`` edge after that, and raises it 0.1 ns after the third, which is the edge that would start the capture. The controller's multiplexer passes the single ``xclk`` edge in between, which moves the reset synchronizer by one stage, and no capture pulse follows. Eight ``tclk`` cycles later, ``LANE_EN`` of every slice is written, ``scan_mode`` falls and every tile sends to its own receiver. The first words must arrive at the sixth ``xclk`` edge, one later than after a capture of two pulses, and the receive outputs may change on at most one ``xclk`` edge between the shift and that release.
+
+``tests/cases/bench/enable_seen_reset.patch`` is the mutant. The run fails on it in all eight windows, with the receive outputs changing on three edges and the first words at the fourth edge:
+
+.. code-block:: text
+
+   BENCH FAIL receive outputs changed on 3 xclk edges after a shift, expected at most 1 (xclk cycle 291, pclk cycle 28, 263.611 ns)
+   BENCH FAIL after a shift of 9 tclk edges and its capture, tile_rx_valid is ffffffffffffffff at xclk edge 4 in func, expected the first words at edge 6 (xclk cycle 510, ...)
+   BENCH FAIL 16 mismatches in test=mode_pulse
+
+The run holds the design to what it does at that one edge, which the specification does not state. A pulse that ends one or two falling edges earlier finds the three stages still holding the high level, since they have no reset, and the design itself then releases both capture pulses after ``scan_mode`` rises. The specification gives no shortest low time for ``scan_mode``, and with four falling ``xclk`` edges the mutant and the design cannot be told apart.
+
+The run is ``make bench-mode-pulse``, and ``make bench-selftest`` runs the three patches of ``tests/cases/bench/`` and requires each to fail its run. Both are steps of continuous integration.
+
 Slice bench
 ~~~~~~~~~~~
 
@@ -72,7 +130,7 @@ random     two seeds of everything mixed
 
 The ``shift`` run follows the specification's clocking. With ``scan_en`` low the group clocks are ``xclk``, so pulses on the shift phases while ``xclk`` is stopped must change nothing. With ``scan_en`` high the gates are held open and group *k* is clocked by ``shift_clkk``: data bit *b* on phase *b* mod 4, the valid bits on phase 1, the control registers, synchronizers and ``pclk`` registers on phase 0, and the selects on the groups listed in the scan chapter. The RTL has no scan multiplexer yet, so in shift every register loads its functional input at its phase's edge, and the run checks every output against that. It models the RTL only and must be rewritten when the RTL takes the scan multiplexers; extra benches are not run on netlists. ``scan_en`` changes only while ``xclk``, ``pclk`` and all phases are low.
 
-Both benches end with ``BENCH PASS`` as their last line and stop with ``BENCH FAIL`` at a watchdog. The slice bench's six runs take about 0.3 s together in Verilator, the spine bench's eleven about 6 s.
+Both benches end with ``BENCH PASS`` as their last line and stop with ``BENCH FAIL`` at a watchdog. The slice bench's six runs take about 0.3 s together in Verilator, and the spine bench's eleven took 14 s in ``signoff run signoff/exchange_spine.toml --only bench``. Both benches also run in the simulator with the kit's cell models, whose ``SIMPLE`` file holds the revision fields' tie cells.
 
 Own checks
 ----------
@@ -129,9 +187,15 @@ slice, spine bench and slice bench  30 of 30   20 of 20         sign-off ``lock,
 spine, spine bench                  26 of 30   14 of 20         sign-off ``bench,mutants`` before the capture check
 slice, spine bench and slice bench  30 of 30   20 of 20         sign-off ``mutants`` with the reset through captures
 spine, spine bench                  26 of 30   15 of 20         sign-off ``mutants`` with the reset through captures
+slice, spine bench and slice bench  30 of 30   20 of 20         sign-off ``bench,mutants`` with the revision fields
+spine, spine bench                  26 of 30   15 of 20         sign-off ``mutants`` with the revision fields
 ==================================  =========  ===============  ==================================================
 
 With both benches the slice's run leaves no survivor, also after the change to the ``scan`` run (``signoff run signoff/exchange_slice.toml --only mutants``, 5 minutes). The spine bench alone catches 29 of 30 and 18 of 20 of the slice's draw. Line and branch coverage over all runs of the spine bench is 100% (155 lines and 53 branches, ``signoff run signoff/exchange_spine.toml --only coverage`` after the change to the ``scan`` run). The spine's last run (``signoff run signoff/exchange_spine.toml --only mutants``, 21 minutes, on the tree that carries a reset through the scan run's captures) leaves mutants 3, 11, 20 and 22 of the whole draw and 92, 94, 96, 97 and 107 of the control draw. It catches 109 in the ``scan`` run, both with receive outputs that change before the frame has ended and with first words two edges late.
+
+Both runs are on the tree with the revision fields, the ``mode_pulse`` run and the first exchange after test mode (``signoff run signoff/exchange_slice.toml --only bench,mutants``, 5 minutes, and ``signoff run signoff/exchange_spine.toml --only mutants``, 14 minutes). The slice's draw took two mutants from the revision logic. The ``apb_word`` decode of ``revision_read`` inverted is caught by the ``window`` run, and ``apb_reset_n`` stuck at 1 in the reset of ``revision_read`` was proved to change no output and replaced. The spine bench alone catches 29 of 30 and 18 of 20 of the slice's draw, as before. Line and branch coverage over the spine bench's runs stays at 100% (``signoff run signoff/exchange_spine.toml --only coverage``). The spine's draw leaves the same survivors as before, 3, 11, 20 and 22 of the whole draw and 92, 94, 96, 97 and 107 of the control draw, and none of them lies in the revision logic.
+
+Because the draws took little from the new logic, 25 changes of its conditions, terms, register bits and resets were also made by hand in a copy of ``apb_fanout`` and ``slice_apb`` and run through the spine bench's eleven runs in Verilator. Twenty-one are caught, all in the ``apb`` run. The other four change no output: ``reset_n`` stuck at 1 in the spine page's accept, and the lost reset of ``spine_ready``, of the spine page's ``revision_read`` and of the slice's ``revision_read``. In reset the accept term is low and the registers are cleared, and either alone keeps them at zero.
 
 Survivors
 ---------
@@ -170,9 +234,11 @@ Mutant  Change                                                      Caught by, o
 109     spine: controller ``hold`` stuck at 0                       spine bench ``scan``: the capture pulses come before the frame has ended and
                                                                     before ``xrst_n`` is released, so the receivers' first words after the
                                                                     capture arrive two edges late
-92      spine: ``scan_mode`` stuck at 1 in the reset of             none. It changes ``enable_seen`` only in the three ``xclk`` cycles after
-        ``enable_seen``                                             ``scan_mode`` falls, while the stages flush. ``scan_mode`` is static, so
-                                                                    no port sees it. The mutant stays a survivor
+92      spine: ``scan_mode`` stuck at 1 in the reset of             outside sign-off, by the spine bench's ``mode_pulse`` run. The outputs differ
+        ``enable_seen``                                             only after ``scan_mode`` has been low for at most three falling ``xclk`` edges
+                                                                    between two periods of test mode, which the specification does not allow, and
+                                                                    then only in the first two ``xclk`` cycles after it rises, which it leaves to
+                                                                    the controller's start. The mutant stays a survivor of sign-off
 ======  ==========================================================  ==================================================================================
 
 Not verified yet

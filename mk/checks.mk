@@ -66,7 +66,7 @@ ci-scan-capture: $(SLICE_OUT)/4_stitch.odb
 CI_PLACE ?= $(SLICE_OUT)/4_place.faults.txt
 CI_EQUIVALENCE ?= $(SLICE_OUT)/equiv/verdict.txt
 CI_LANE_SLICE ?= ci-bench-slice
-CI_LANE_SPINE ?= ci-bench-spine spine-scan-shift-rtl spine-scan-enable-selftest
+CI_LANE_SPINE ?= ci-bench-spine spine-scan-shift-rtl spine-scan-enable-selftest bench-mode-pulse bench-selftest
 CI_LANE_FLOW ?= $(CI_PLACE) $(SLICE_OUT)/4_stitch.odb $(CI_EQUIVALENCE) scan-shift-check scan-shift-selftest ci-scan-capture \
   ci-early-slice ci-early-spine check-floorplan-slice check-floorplan-spine check-floorplan-selftest gating-check gating-check-selftest ci-flow-selftest \
   four-state-check four-state-check-selftest

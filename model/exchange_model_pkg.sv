@@ -13,6 +13,12 @@ package exchange_model_pkg;
   localparam int REGISTER_SLICE_ID = 0;
   localparam int REGISTER_LANE_EN = 1;
   localparam int REGISTER_VALID_ERR = 2;
+  localparam int REGISTER_SPINE_ID = 0;
+
+  // responders of the APB fan-out besides the slices
+  localparam int SPINE_PAGE = (1 << (APB_ADDR_BITS - SLICE_ADDR_BITS)) - 1;
+  localparam int UNMAPPED = SLICES;
+  localparam int SPINE = SLICES + 1;
 
   typedef struct packed {
     flag_t valid;
@@ -114,9 +120,9 @@ package exchange_model_pkg;
     flag_t sticky_seen [3][COLUMN_TILES];
     flag_t busy_before [COLUMN_TILES];
     bit disturbed [COLUMN_TILES];
-    flag_t ready [SLICES + 1];
-    bit [APB_DATA_BITS-1:0] read_data [SLICES];
-    bit [APB_DATA_BITS-1:0] read_known [SLICES];
+    flag_t ready [SLICES + 2];
+    bit [APB_DATA_BITS-1:0] read_data [SLICES + 2];
+    bit [APB_DATA_BITS-1:0] read_known [SLICES + 2];
     flag_t slave_error;
 
     // next state
@@ -166,10 +172,12 @@ package exchange_model_pkg;
         busy_before[k] = EITHER;
         disturbed[k] = 1'b0;
       end
-      for (int j = 0; j < SLICES; j++) begin
+      for (int j = 0; j < SLICES + 2; j++) begin
         ready[j] = EITHER;
         read_data[j] = '0;
         read_known[j] = '0;
+      end
+      for (int j = 0; j < SLICES; j++) begin
         for (int t = 0; t < TILES_PER_SLICE; t++) begin
           injection[j][t] = unknown_bus;
           receive[j][t] = unknown_bus;
@@ -179,7 +187,6 @@ package exchange_model_pkg;
             ring[j][g][t] = unknown_bus;
         end
       end
-      ready[SLICES] = EITHER;
       for (int b = 0; b < TURNS; b++)
         for (int g = 0; g < RING_GROUPS; g++)
           for (int t = 0; t < TILES_PER_SLICE; t++)
@@ -398,6 +405,7 @@ package exchange_model_pkg;
         REGISTER_SLICE_ID: begin
           value[2:0] = j[2:0];
           value[11:8] = TILES_PER_SLICE[3:0];
+          value[15:12] = SLICE_REVISION;
         end
         REGISTER_LANE_EN: begin
           for (int t = 0; t < TILES_PER_SLICE; t++) begin
@@ -421,6 +429,29 @@ package exchange_model_pkg;
       endcase
     endfunction
 
+    // spine page: SPINE_ID, and zero at every other offset
+    function bit [APB_DATA_BITS-1:0] spine_register_value(int offset);
+      bit [APB_DATA_BITS-1:0] value = '0;
+      if (offset == REGISTER_SPINE_ID)
+        value[15:12] = SPINE_REVISION;
+      return value;
+    endfunction
+
+    // read data captured by a responder at its accepting edge
+    function void capture_read(int index, flag_t accept, bit pwrite,
+                               bit [APB_DATA_BITS-1:0] value, bit [APB_DATA_BITS-1:0] known);
+      if (accept == HIGH && !pwrite) begin
+        read_data[index] = value;
+        read_known[index] = known;
+      end else if (accept == EITHER && !pwrite) begin
+        read_data[index] = '0;
+        read_known[index] = known & ~value;
+      end else begin
+        read_data[index] = '0;
+        read_known[index] = '1;
+      end
+    endfunction
+
     // pclk edge
     function void pclk_edge(bit reset_n, bit psel, bit pwrite,
                             bit [APB_ADDR_BITS-1:0] paddr, bit [APB_DATA_BITS-1:0] pwdata);
@@ -428,7 +459,7 @@ package exchange_model_pkg;
       flag_t busy [COLUMN_TILES];
       flag_t start [COLUMN_TILES];
       flag_t accept;
-      flag_t next_ready [SLICES + 1];
+      flag_t next_ready [SLICES + 2];
       bit [APB_DATA_BITS-1:0] value;
       bit [APB_DATA_BITS-1:0] known;
       int target;
@@ -455,16 +486,7 @@ package exchange_model_pkg;
         accept = flag_and(run, flag_and(flag_of(psel && target == j), flag_not(ready[j])));
         next_ready[j] = accept;
         register_value(j, offset, busy, value, known);
-        if (accept == HIGH && !pwrite) begin
-          read_data[j] = value;
-          read_known[j] = known;
-        end else if (accept == EITHER && !pwrite) begin
-          read_data[j] = '0;
-          read_known[j] = known & ~value;
-        end else begin
-          read_data[j] = '0;
-          read_known[j] = '1;
-        end
+        capture_read(j, accept, pwrite, value, known);
         for (int t = 0; t < TILES_PER_SLICE; t++) begin
           k = j * TILES_PER_SLICE + t;
           if (pwrite && offset == REGISTER_LANE_EN)
@@ -478,10 +500,17 @@ package exchange_model_pkg;
         end
       end
 
-      // unmapped slice numbers
-      accept = flag_and(run, flag_and(flag_of(psel && target >= SLICES), flag_not(ready[SLICES])));
-      next_ready[SLICES] = accept;
+      // unmapped slice numbers, which read zero
+      accept = flag_and(run, flag_and(flag_of(psel && target >= SLICES && target != SPINE_PAGE),
+                                      flag_not(ready[UNMAPPED])));
+      next_ready[UNMAPPED] = accept;
       slave_error = accept;
+      capture_read(UNMAPPED, accept, pwrite, '0, '1);
+
+      // spine page, read only, without error
+      accept = flag_and(run, flag_and(flag_of(psel && target == SPINE_PAGE), flag_not(ready[SPINE])));
+      next_ready[SPINE] = accept;
+      capture_read(SPINE, accept, pwrite, spine_register_value(offset), '1);
       ready = next_ready;
 
       // clear handshakes
@@ -526,7 +555,7 @@ package exchange_model_pkg;
 
     function flag_t apb_ready();
       flag_t result = LOW;
-      for (int j = 0; j <= SLICES; j++)
+      for (int j = 0; j < SLICES + 2; j++)
         result = flag_or(result, ready[j]);
       return result;
     endfunction
@@ -534,7 +563,7 @@ package exchange_model_pkg;
     function void apb_read(output bit [APB_DATA_BITS-1:0] value, output bit [APB_DATA_BITS-1:0] known);
       bit [APB_DATA_BITS-1:0] ones = '0;
       bit [APB_DATA_BITS-1:0] all_known = '1;
-      for (int j = 0; j < SLICES; j++) begin
+      for (int j = 0; j < SLICES + 2; j++) begin
         ones |= read_data[j] & read_known[j];
         all_known &= read_known[j];
       end
@@ -854,6 +883,7 @@ package exchange_model_pkg;
         REGISTER_SLICE_ID: begin
           value[2:0] = slice_id;
           value[11:8] = TILES_PER_SLICE[3:0];
+          value[15:12] = SLICE_REVISION;
         end
         REGISTER_LANE_EN: begin
           for (int t = 0; t < TILES_PER_SLICE; t++) begin

@@ -507,7 +507,7 @@ module exchange_slice_tb;
     @(negedge xclk);
     xrst_n = 1'b1;
     presetn = 1'b1;
-    apb_check_read(8'h00, {20'h0, 4'(T), 5'h0, SLICE_NUMBER}, "SLICE_ID right after presetn");
+    apb_check_read(8'h00, {16'h0, SLICE_REVISION, 4'(T), 5'h0, SLICE_NUMBER}, "SLICE_ID right after presetn");
     xwait(60);
     drain_out();
   endtask

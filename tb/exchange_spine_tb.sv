@@ -202,6 +202,15 @@ module exchange_spine_tb;
     return {2'b10, tile[5:0], at[23:0]};
   endfunction
 
+  // identification registers
+  function automatic bit [APB_DATA_BITS-1:0] slice_id_value(int slice);
+    return {16'h0, SLICE_REVISION, 4'(T), 5'h0, 3'(slice)};
+  endfunction
+
+  function automatic bit [APB_DATA_BITS-1:0] spine_id_value();
+    return {16'h0, SPINE_REVISION, 12'h0};
+  endfunction
+
   function automatic int slice_of(int tile);
     return tile / T;
   endfunction
@@ -608,6 +617,38 @@ module exchange_spine_tb;
     if (apb_results[apb_issued - 1].data !== expected || apb_results[apb_issued - 1].error !== 1'b0)
       fail($sformatf("%s: read of %h gave %h (error %b), expected %h", what, address,
                      apb_results[apb_issued - 1].data, apb_results[apb_issued - 1].error, expected));
+  endtask
+
+  // transfers checked together once they have completed
+  typedef struct {
+    int index;
+    bit write;
+    int address;
+    bit [APB_DATA_BITS-1:0] data;
+    bit error;
+  } apb_expected_t;
+
+  apb_expected_t apb_expected [$];
+
+  task automatic apb_expect(bit write, int address, bit [APB_DATA_BITS-1:0] data, bit error);
+    apb_expected.push_back('{apb_issued, write, address, data, error});
+    apb_push(write, address, data);
+  endtask
+
+  task automatic apb_check_expected(string what);
+    apb_result_t result;
+    apb_finish();
+    foreach (apb_expected[i]) begin
+      result = apb_results[apb_expected[i].index];
+      checks++;
+      if (result.error !== apb_expected[i].error)
+        fail($sformatf("%s: %s of %h answered with error %b", what, apb_expected[i].write ? "write" : "read",
+                       apb_expected[i].address, result.error));
+      else if (!apb_expected[i].write && result.data !== apb_expected[i].data)
+        fail($sformatf("%s: read of %h gave %h, expected %h", what, apb_expected[i].address, result.data,
+                       apb_expected[i].data));
+    end
+    apb_expected.delete();
   endtask
 
   // write and its first xclk edge
@@ -1070,23 +1111,23 @@ module exchange_spine_tb;
       apb_write(base | 8'h04, 32'hff);
       apb_finish();
       checks += 3;
-      if (apb_results[apb_issued - 12].data !== {20'h0, 4'(T), 5'h0, 3'(j)})
+      if (apb_results[apb_issued - 12].data !== slice_id_value(j))
         fail($sformatf("SLICE_ID of slice %0d reads %h", j, apb_results[apb_issued - 12].data));
       if (apb_results[apb_issued - 9].data !== {24'h0, value[7:0]})
         fail($sformatf("LANE_EN of slice %0d reads %h after writing %h", j, apb_results[apb_issued - 9].data, value));
-      if (apb_results[apb_issued - 6].data !== {20'h0, 4'(T), 5'h0, 3'(j)})
+      if (apb_results[apb_issued - 6].data !== slice_id_value(j))
         fail($sformatf("SLICE_ID of slice %0d reads %h after a write", j, apb_results[apb_issued - 6].data));
       for (int i = 1; i <= 12; i++)
         if (apb_results[apb_issued - i].error !== 1'b0)
           fail($sformatf("apb_pslverr on a transfer to slice %0d", j));
     end
 
-    for (int n = SLICES; n < 16; n++) begin
+    for (int n = SLICES; n < SPINE_PAGE; n++) begin
       apb_read(n << 8 | offsets[n % 8]);
       apb_write(n << 8 | 8'h04, 32'h0);
     end
     apb_finish();
-    for (int i = 1; i <= 2 * (16 - SLICES); i++) begin
+    for (int i = 1; i <= 2 * (SPINE_PAGE - SLICES); i++) begin
       checks++;
       if (apb_results[apb_issued - i].error !== 1'b1 || apb_results[apb_issued - i].data !== 32'h0)
         fail($sformatf("unmapped transfer answered %h with error %b", apb_results[apb_issued - i].data,
@@ -1094,6 +1135,20 @@ module exchange_spine_tb;
     end
     for (int j = 0; j < SLICES; j++)
       apb_check_read(j << 8 | 8'h04, 32'hff, "LANE_EN after writes to unmapped slice numbers");
+
+    // spine page
+    foreach (offsets[i]) begin
+      apb_expect(1'b0, SPINE_PAGE << 8 | offsets[i], offsets[i] < 4 ? spine_id_value() : 32'h0, 1'b0);
+      apb_expect(1'b1, SPINE_PAGE << 8 | offsets[i], random32(), 1'b0);
+    end
+    apb_expect(1'b0, SPINE_PAGE << 8 | 8'h80, 32'h0, 1'b0);
+    apb_expect(1'b0, 0 << 8 | 8'h00, slice_id_value(0), 1'b0);
+    apb_expect(1'b0, SPINE_PAGE << 8 | 8'h02, spine_id_value(), 1'b0);
+    apb_expect(1'b0, SLICES << 8 | 8'h00, 32'h0, 1'b1);
+    apb_expect(1'b0, SPINE_PAGE << 8 | 8'h00, spine_id_value(), 1'b0);
+    apb_check_expected("spine page");
+    for (int j = 0; j < SLICES; j++)
+      apb_check_read(j << 8 | 8'h04, 32'hff, "LANE_EN after writes to the spine page");
 
     // random mix
     for (int i = 0; i < 300; i++) begin
@@ -1274,10 +1329,25 @@ module exchange_spine_tb;
     apb_finish();
     checks++;
     if (apb_results[id].setup_cycle != released_edge + 4 || apb_results[id].done_cycle != released_edge + 5 ||
-        apb_results[id].data !== {20'h0, 4'(T), 8'h03})
+        apb_results[id].data !== slice_id_value(3))
       fail($sformatf("transfer set up at edge %0d completed at %0d with %h, expected %0d, %0d",
                      apb_results[id].setup_cycle, apb_results[id].done_cycle, apb_results[id].data,
                      released_edge + 4, released_edge + 5));
+
+    // spine page transfer started in reset
+    preset_assert(asserted_edge);
+    pwait(3);
+    id = apb_issued;
+    apb_read(SPINE_PAGE << 8);
+    pwait(3);
+    preset_release(released_edge);
+    apb_finish();
+    checks++;
+    if (apb_results[id].done_cycle != released_edge + 5 || apb_results[id].data !== spine_id_value() ||
+        apb_results[id].error !== 1'b0)
+      fail($sformatf("spine page transfer started in reset completed at pclk edge %0d with %h (error %b), expected edge %0d with %h",
+                     apb_results[id].done_cycle, apb_results[id].data, apb_results[id].error, released_edge + 5,
+                     spine_id_value()));
 
     // reset during a clear
     apb_write(0 << 8 | 8'h04, 32'hf7);
@@ -1303,8 +1373,20 @@ module exchange_spine_tb;
     xwait(DRAIN_CYCLES + 10);
   endtask
 
+  // Outside the specification, scan_mode goes low over exactly the xclk falling edge at
+  // which the third stage first holds the fall of the internal scan enable, the edge
+  // that would start the capture, and high again before the next one.
+  task automatic pulse_scan_mode();
+    repeat (2) @(negedge xclk);
+    #(0.1);
+    scan_mode = 1'b0;
+    @(negedge xclk);
+    #(0.1);
+    scan_mode = 1'b1;
+  endtask
+
   // shift frames
-  task automatic scan_window(int length, bit count_it, bit with_reset);
+  task automatic scan_window(int length, bit count_it, bit with_reset, bit with_pulse);
     int earlier;
     int low;
     int high;
@@ -1312,6 +1394,11 @@ module exchange_spine_tb;
     @(negedge tclk);
     scan_en = 1'b1;
     pulses_allowed = 1'b1;
+
+    // The RTL has no chains, so a reset held through the shift reaches every reset
+    // register, and a single edge after it leaves them all in reset.
+    if (with_pulse)
+      xrst_n = 1'b0;
     repeat (length) @(posedge tclk);
     @(negedge tclk);
     scan_en = 1'b0;
@@ -1327,6 +1414,8 @@ module exchange_spine_tb;
       #(0.1);
       #(phase_rise_time + 4.5 * TCLK_PERIOD - $realtime);
       xrst_n = 1'b1;
+      if (with_pulse)
+        pulse_scan_mode();
       repeat (20) @(posedge tclk);
     end else begin
       repeat (24) @(posedge tclk);
@@ -1345,10 +1434,12 @@ module exchange_spine_tb;
   // capture pulses that reach the receive registers depend on the chains. The reset
   // synchronizer is on no chain: after two pulses it has released and the reset registers
   // behind it still hold reset, so every tile's own word first arrives at the fifth edge.
+  // After the single edge of a scan_mode pulse it has taken one stage, and the first word
+  // arrives at the sixth.
   localparam int RELEASE_EDGES = 5;
   localparam int RELEASE_WATCH = 8;
 
-  task automatic release_after_capture(int length);
+  task automatic release_after_capture(int length, int first_words);
     logic [TILES-1:0] expected;
     bit wrong = 1'b0;
     pwait(4);
@@ -1360,12 +1451,12 @@ module exchange_spine_tb;
     scan_mode = 1'b0;
     for (int edge_number = 1; edge_number <= RELEASE_WATCH; edge_number++) begin
       @(negedge xclk);
-      expected = edge_number >= RELEASE_EDGES ? '1 : '0;
+      expected = edge_number >= first_words ? '1 : '0;
       checks++;
       if (tile_rx_valid !== expected && !wrong) begin
         wrong = 1'b1;
         fail($sformatf("after a shift of %0d tclk edges and its capture, tile_rx_valid is %h at xclk edge %0d in func, expected the first words at edge %0d",
-                       length, tile_rx_valid, edge_number, RELEASE_EDGES));
+                       length, tile_rx_valid, edge_number, first_words));
       end
     end
 
@@ -1427,24 +1518,108 @@ module exchange_spine_tb;
       apb_check_read(j << 8 | 8'h08, 32'h0, "valid errors after the clears");
   endtask
 
-  task automatic test_scan();
-    int lengths [13] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 16, 31};
+  // Shift windows ending at each point of a frame, each with a reset carried through its
+  // capture, then the first words after scan_mode falls. A scan_mode pulse over the
+  // capture's start leaves one xclk edge in place of the two pulses.
+  task automatic capture_windows(int first_length, int last_length, bit with_pulse);
     int earlier;
-    tclk_running = 1'b1;
-    repeat (8) @(posedge tclk);
-    capture_mode();
+    int edges_allowed = with_pulse ? 1 : 2;
+    set_rates(100);
+    phase_level = 1'b1;
+    score_from = 32'h7fff_ffff;
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = k % T;
+    for (int length = first_length; length <= last_length; length++) begin
+      earlier = capture_edges;
+      capture_watch = 1'b1;
+      scan_window(length, 1'b0, 1'b1, with_pulse);
+      capture_watch = 1'b0;
+      checks++;
+      if (capture_edges - earlier > edges_allowed)
+        fail($sformatf("receive outputs changed on %0d xclk edges after a shift, expected at most %0d",
+                       capture_edges - earlier, edges_allowed));
+      release_after_capture(length, with_pulse ? RELEASE_EDGES + 1 : RELEASE_EDGES);
+    end
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = -1;
     set_rates(0);
     phase_level = 1'b0;
-    xwait(DRAIN_CYCLES + 10);
+  endtask
 
+  // The first xclk edge after scan_mode falls reaches the registers, so exchange_en
+  // presented in that cycle opens the phase and transmits two cycles later are accepted.
+  task automatic exchange_after_test();
+    int first;
+    set_rates(100);
+    phase_level = 1'b0;
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = k % T;
+    xwait(DRAIN_CYCLES + 10);
+    @(negedge xclk);
+    scan_mode = 1'b1;
+    xclk_held = 1'b1;
+    repeat (8) @(posedge tclk);
+    xwait(8);
+
+    @(x_edge);
+    first = cycle;
+    phase_level = 1'b1;
+    for (int k = 0; k < TILES; k++) begin
+      for (int x = first; x <= first + 3; x++)
+        plan_transmit(x, k, 1'b1, tag(k, x));
+      plan_expect(first + 2, k, 1'b0, '0);
+      plan_expect(first + 3, k, 1'b0, '0);
+      plan_expect(first + 4, k, 1'b1, tag(k, first + 2));
+      plan_expect(first + 5, k, 1'b1, tag(k, first + 3));
+    end
+    @(negedge xclk);
+    scan_mode = 1'b0;
+    xclk_held = 1'b0;
+    xwait(40);
+    phase_level = 1'b0;
+    for (int k = 0; k < TILES; k++)
+      select_pin[k] = -1;
+    xwait(DRAIN_CYCLES + 10);
+  endtask
+
+  task automatic enter_test_mode();
     judging = 1'b0;
     repeat (8) @(posedge tclk);
     @(negedge xclk);
     scan_mode = 1'b1;
     repeat (8) @(posedge tclk);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge xclk);
+    scan_mode = 1'b0;
+    tclk_running = 1'b0;
+    repeat (4) @(negedge xclk);
+    model.forget();
+    judging = 1'b1;
+    reset_both();
+    score_from = cycle;
+    set_rates(100);
+    phase_level = 1'b1;
+    xwait(200);
+    phase_level = 1'b0;
+    xwait(DRAIN_CYCLES + 10);
+  endtask
+
+  task automatic test_scan();
+    int lengths [13] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 16, 31};
+    tclk_running = 1'b1;
+    repeat (8) @(posedge tclk);
+    capture_mode();
+    exchange_after_test();
+    set_rates(0);
+    phase_level = 1'b0;
+    xwait(DRAIN_CYCLES + 10);
+
+    enter_test_mode();
     scan_watch = 1'b1;
     foreach (lengths[i])
-      scan_window(lengths[i], 1'b1, 1'b0);
+      scan_window(lengths[i], 1'b1, 1'b0, 1'b0);
 
     // raised again during a frame
     for (int gap = 1; gap <= 3; gap++) begin
@@ -1464,47 +1639,23 @@ module exchange_spine_tb;
       pulses_allowed_until = $realtime + 4.0 * TCLK_PERIOD;
       repeat (24) @(posedge tclk);
     end
-    // frames ending at each point
-    set_rates(100);
-    phase_level = 1'b1;
-    score_from = 32'h7fff_ffff;
-    for (int k = 0; k < TILES; k++)
-      select_pin[k] = k % T;
-    for (int length = 9; length <= 16; length++) begin
-      earlier = capture_edges;
-      capture_watch = 1'b1;
-      scan_window(length, 1'b0, 1'b1);
-      capture_watch = 1'b0;
-      checks++;
-      if (capture_edges - earlier > 2)
-        fail($sformatf("receive outputs changed on %0d xclk edges after a shift, expected at most the 2 capture pulses",
-                       capture_edges - earlier));
-      release_after_capture(length);
-    end
-    for (int k = 0; k < TILES; k++)
-      select_pin[k] = -1;
-    set_rates(0);
-    phase_level = 1'b0;
+    capture_windows(9, 16, 1'b0);
 
     checks++;
     if (pulse_count < $size(lengths))
       fail($sformatf("only %0d shift pulses in the scan run", pulse_count));
     $display("shift_clk_out pulses %0d", pulse_count);
-
     scan_watch = 1'b0;
-    @(negedge xclk);
-    scan_mode = 1'b0;
-    tclk_running = 1'b0;
-    repeat (4) @(negedge xclk);
-    model.forget();
-    judging = 1'b1;
-    reset_both();
-    score_from = cycle;
-    set_rates(100);
-    phase_level = 1'b1;
-    xwait(200);
-    phase_level = 1'b0;
-    xwait(DRAIN_CYCLES + 10);
+    leave_test_mode();
+  endtask
+
+  // scan_mode is static, so this run is not among the sign-off runs
+  task automatic test_mode_pulse();
+    tclk_running = 1'b1;
+    repeat (8) @(posedge tclk);
+    enter_test_mode();
+    capture_windows(9, 16, 1'b1);
+    leave_test_mode();
   endtask
 
   // random mix
@@ -1600,6 +1751,7 @@ module exchange_spine_tb;
       "xreset": test_xreset();
       "preset": test_preset();
       "scan": test_scan();
+      "mode_pulse": test_mode_pulse();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
