@@ -375,5 +375,25 @@ dict for {index members} $tails {
 }
 puts "scan: [llength $ordered] chains stitched, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 
+# scan input buffers
+# The RTL leaves scan_in unread, so placement gave those ports no buffer, and the
+# stitch joins each straight to its chain's first flop. A block that names a
+# scan_input_buffer gives each such port a held buffer beside its pin, as every other
+# port has. The top buffers its bare ports in its repair stage instead.
+if {[info exists scan_input_buffer]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach index $ports {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $scan_input_buffer -net [[$bterm getNet] getName] -location $location \
+      -buffer_name scan_input -net_name scan_input_buffered]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  check_placement -verbose
+  puts "scan: [llength $ports] scan_in ports buffered"
+}
+
 flow_hook stitch
 save_stage

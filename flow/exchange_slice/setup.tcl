@@ -37,6 +37,9 @@ set spare_clusters {
 # flops left out of the scan chains
 set scan_plain_flops {*.u_sync_*.u_first *.u_sync_*.u_second}
 
+# a buffer at each scan_in port, placed once the chains are stitched
+set scan_input_buffer BUFx2_ASAP7_75t_R
+
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R}
