@@ -136,14 +136,17 @@ APB map
 ===================  ======  =============  ======  =====  ===================================================
 ``apb_paddr[11:8]``  Offset  Register       Access  Reset  Function
 ===================  ======  =============  ======  =====  ===================================================
-0 to 7               0x00    ``SLICE_ID``   RO      strap  bits 2:0 the slice number, bits 11:8 the value 8
+0 to 7               0x00    ``SLICE_ID``   RO      strap  bits 2:0 the slice number, bits 11:8 the value 8,
+                                                           bits 15:12 the slice's revision (1 in release 1.1)
 0 to 7               0x04    ``LANE_EN``    RW      0xFF   bit *t* enables local tile *t* of the slice
 0 to 7               0x08    ``VALID_ERR``  RW1C    0x00   bit *t* records a transmit on a disabled lane
 0 to 7               other                  RO      0      reads zero, ignores writes, no error
-8 to 15              any                                   completes with ``apb_pslverr`` high, reads zero
+8 to 14              any                                   completes with ``apb_pslverr`` high, reads zero
+15                   0x00    ``SPINE_ID``   RO      fixed  bits 15:12 the spine's revision (1 in release 1.1)
+15                   other                  RO      0      reads zero, ignores writes, no error
 ===================  ======  =============  ======  =====  ===================================================
 
-Tile *k* of the column is local tile *k* mod 8 of slice *k* / 8. A ``LANE_EN`` write acts on the lane two or three ``xclk`` cycles after the write's ``pclk`` edge, and a ``VALID_ERR`` clear takes at most 8 ``pclk`` cycles, during which the bit reads zero. The interface chapter gives the exact cycles and every case in which two requests meet.
+Tile *k* of the column is local tile *k* mod 8 of slice *k* / 8. A ``LANE_EN`` write acts on the lane two or three ``xclk`` cycles after the write's ``pclk`` edge, and a ``VALID_ERR`` clear takes at most 8 ``pclk`` cycles, during which the bit reads zero. The revisions identify the layout of each level and change only by a metal change (floorplan.rst, section "Revision fields"). The interface chapter gives the exact cycles and every case in which two requests meet.
 
 Exchange contract
 -----------------

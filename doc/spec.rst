@@ -23,7 +23,7 @@ Unit                       Level               Function
 ``slice_apb``              slice               lane enables, valid-error capture, slice ID, on ``pclk``
 ``slice_clocking``         slice               reset and ``exchange_en`` pin registers, drain window, group clocks
 ``turn_stage``             top, two instances  turn registers of one turn, 1,848 bits
-``apb_fanout``             top                 slice select decode, read data OR, unmapped answer
+``apb_fanout``             top                 slice select decode, read data OR, unmapped answer, spine page
 ``scan_clock_controller``  top                 shift phases, capture pulses, internal scan enable
 ``clock_gate``             wrapper             integrated clock gate with test enable
 ``clock_mux``              wrapper             selection between two clocks that are low when it switches
@@ -125,7 +125,7 @@ Both resets must be asserted for at least four cycles of both ``xclk`` and ``pcl
 APB
 ---
 
-``apb_fanout`` decodes ``apb_paddr[11:8]`` into the eight slices' ``apb_psel``, passes the other APB inputs to all slices, and ORs the slices' ``apb_prdata`` and ``apb_pready``. Values 8 to 15 are answered by the fan-out itself, with ``apb_pslverr`` from a register. Every APB output of a slice and of the spine starts at a register, because the port budgets leave no time for a decoder and a read multiplexer between the ports. A slice captures its read data and ``apb_pready`` at the edge at which it accepts a transfer, normally the end of the setup phase, and drives zero otherwise.
+``apb_fanout`` decodes ``apb_paddr[11:8]`` into the eight slices' ``apb_psel``, passes the other APB inputs to all slices, and ORs the slices' ``apb_prdata`` and ``apb_pready``. Values 8 to 15 are answered by the fan-out itself: 8 to 14 with ``apb_pslverr`` from a register, and 15, the spine's own page, with ``SPINE_ID`` and its revision field. Every APB output of a slice and of the spine starts at a register, because the port budgets leave no time for a decoder and a read multiplexer between the ports. A slice captures its read data and ``apb_pready`` at the edge at which it accepts a transfer, normally the end of the setup phase, and drives zero otherwise.
 
 Clocks
 ------
@@ -165,7 +165,7 @@ In ``shift`` it holds ``xclk`` off. The port ``scan_en`` is synchronized into ``
 
 In ``capture`` the internal scan enable is synchronized into ``xclk`` over three falling-edge stages. When its fall has passed the third stage, the controller releases exactly two back-to-back ``xclk`` pulses through a clock gate and then holds ``xclk`` off until the internal scan enable has risen and fallen again.
 
-After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles each with ``scan_en`` low before the first shift, so that the controller starts from its idle state. ``shift_clk_out`` is ``shift_clk0`` forwarded to a spine port. The tester changes ``scan_in`` and samples ``scan_out`` against it, and ``scan_en`` has setup and hold requirements against ``tclk``.
+After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles each with ``scan_en`` low before the first shift, so that the controller starts from its idle state. Once lowered, ``scan_mode`` must stay low for at least 4 ``xclk`` cycles, since the controller's falling-edge stages have no reset and a shorter low pulse can leave them holding a capture request. ``shift_clk_out`` is ``shift_clk0`` forwarded to a spine port. The tester changes ``scan_in`` and samples ``scan_out`` against it, and ``scan_en`` has setup and hold requirements against ``tclk``.
 
 A rise of ``scan_en`` launched by rising edge *s* - 1 of ``tclk`` reaches the scan enable pins three ``tclk`` periods ahead of the first phase edge, at edge *s* + 2. The tester changes the port half a period after that edge, so no phase rises within 2.5 ``tclk`` periods (6.25 ns) of the port's rise. The flow's constraints time the path from the port to the scan enable pins over those three periods, as a multicycle path, and hold at the launching edge. The fall of the port never reaches the internal scan enable, which the hold register keeps high until one ``tclk`` period after the frame's last phase has fallen. The spine's scan shift simulation asserts both after every change of the port.
 

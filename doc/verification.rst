@@ -95,7 +95,7 @@ none                           2       2
 No stimulus that the specification allows shows the mutant, for two reasons:
 
 * The interface chapter (interface.rst, section "Spine ports") gives ``scan_mode`` as static, and the specification (spec.rst, section "Modes") gives it one value in each mode. A low pulse of at most three ``xclk`` cycles between two periods of test mode is no mode of the design.
-* The specification (spec.rst, section "Scan clock controller") states: "After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles each with ``scan_en`` low before the first shift, so that the controller starts from its idle state." The mutant's two pulses come within the first two ``xclk`` cycles after ``scan_mode`` rises, where the controller's state is left open.
+* The specification (spec.rst, section "Scan clock controller") states: "After ``scan_mode`` rises, ``tclk`` and ``xclk`` must run for at least 8 cycles each with ``scan_en`` low before the first shift, so that the controller starts from its idle state." The mutant's two pulses come within the first two ``xclk`` cycles after ``scan_mode`` rises, where the controller's state is left open. The same section holds ``scan_mode`` low for at least 4 ``xclk`` cycles once it has been lowered, and the mutant shows only after a shorter low pulse.
 
 The earliest exchange after ``scan_mode`` falls, which the ``scan`` run checks, passes on the mutant, as do the other ten runs of the spine bench.
 
@@ -109,7 +109,7 @@ The ``mode_pulse`` run applies the forbidden stimulus. It is not among the plusa
    BENCH FAIL after a shift of 9 tclk edges and its capture, tile_rx_valid is ffffffffffffffff at xclk edge 4 in func, expected the first words at edge 6 (xclk cycle 510, ...)
    BENCH FAIL 16 mismatches in test=mode_pulse
 
-The run holds the design to what it does at that one edge, which the specification does not state. A pulse that ends one or two falling edges earlier finds the three stages still holding the high level, since they have no reset, and the design itself then releases both capture pulses after ``scan_mode`` rises. The specification gives no shortest low time for ``scan_mode``, and with four falling ``xclk`` edges the mutant and the design cannot be told apart.
+The run holds the design to what it does at that one edge, which the specification does not state. A pulse that ends one or two falling edges earlier finds the three stages still holding the high level, since they have no reset, and the design itself then releases both capture pulses after ``scan_mode`` rises. With four falling ``xclk`` edges the mutant and the design cannot be told apart, and the specification now holds ``scan_mode`` low for at least four ``xclk`` cycles once lowered (spec.rst, section "Scan clock controller").
 
 The run is ``make bench-mode-pulse``, and ``make bench-selftest`` runs the three patches of ``tests/cases/bench/`` and requires each to fail its run. Both are steps of continuous integration.
 
