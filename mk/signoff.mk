@@ -99,7 +99,9 @@ cp $(2)/final.v $(VIEWS_OUT)/$(1)/$(1).v
 cp $(3).lef $(3).spef $(foreach corner,$(VIEWS_CORNERS),$(3)_$(corner).lib) $(VIEWS_OUT)/$(1)/
 cp $(call level_sdc,$(1)) $(VIEWS_OUT)/$(1)/
 endef
-views: $(SLICE_HANDOFF) $(SPINE_HANDOFF) views-check
+# The views are collected whatever their check finds. make signoff runs the check as a
+# step of its own, and its results stay under build/views_check.
+views: $(SLICE_HANDOFF) $(SPINE_HANDOFF)
 	rm -rf $(VIEWS_OUT)
 	$(call collect,$(SLICE),$(SLICE_OUT),$(SLICE_ABSTRACT))
 	$(call collect,$(SPINE),$(SPINE_OUT),$(SPINE_ABSTRACT))
@@ -107,8 +109,6 @@ views: $(SLICE_HANDOFF) $(SPINE_HANDOFF) views-check
 	  test -z "$$(git status --porcelain)" && echo "working tree clean" || echo "working tree with uncommitted changes"; \
 	  echo "one SPEF a level for SS, TT and FF: the kit has one set of extraction rules"; \
 	  sha256sum $(SLICE_OUT)/final.odb $(SPINE_OUT)/final.odb; } > $(VIEWS_OUT)/source.txt
-	cp $(VIEWS_CHECK_OUT)/ss.txt $(VIEWS_OUT)/$(SPINE)/views_check_ss.txt
-	cp $(VIEWS_CHECK_OUT)/ff.txt $(VIEWS_OUT)/$(SPINE)/views_check_ff.txt
 	cd $(VIEWS_OUT) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
 	cat $(VIEWS_OUT)/source.txt $(VIEWS_OUT)/manifest.sha256
 
