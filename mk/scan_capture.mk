@@ -88,7 +88,7 @@ scan-capture-selftest: $(CAPTURE_SLICE_INPUTS)
 	grep -qE '^CAPTURE watched .*: [1-9][0-9]* of' $(CAPTURE_OUT)/crossbar/capture.log
 	@echo "the capture check fails on the stuck receive multiplexer"
 	$(call capture_chains,$(CAPTURE_OUT)/one_pulse,$(CAPTURE_SLICE_NETLIST))
-	patch -s -o $(CAPTURE_OUT)/one_pulse/scan_clock_controller.sv $(CAPTURE_CONTROLLER_RTL) < tests/cases/scan/capture_one_pulse.patch
+	patch -s -o "$$(realpath $(CAPTURE_OUT)/one_pulse)/scan_clock_controller.sv" $(CAPTURE_CONTROLLER_RTL) < tests/cases/scan/capture_one_pulse.patch
 	$(call capture_run,$(CAPTURE_OUT)/one_pulse,$(patsubst $(CAPTURE_CONTROLLER_RTL),$(CAPTURE_OUT)/one_pulse/scan_clock_controller.sv,$(CAPTURE_SLICE_RTL)) \
 	  $(CAPTURE_OUT)/one_pulse/slice_netlist.v,tests/scan/capture_slice_tb.sv,capture_slice_tb,)
 	$(call capture_failed,$(CAPTURE_OUT)/one_pulse,SCAN CAPTURE)

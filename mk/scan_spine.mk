@@ -82,7 +82,7 @@ spine-scan-shift-rtl:
 SPINE_SCAN_EARLY = $(SPINE_SCAN_OUT)/early_phase
 spine-scan-enable-selftest:
 	rm -rf $(SPINE_SCAN_EARLY) && mkdir -p $(SPINE_SCAN_EARLY)
-	patch -s -o $(SPINE_SCAN_EARLY)/scan_clock_controller.sv rtl/scan_clock_controller.sv < tests/cases/scan/early_phase.patch
+	patch -s -o "$$(realpath $(SPINE_SCAN_EARLY))/scan_clock_controller.sv" rtl/scan_clock_controller.sv < tests/cases/scan/early_phase.patch
 	$(call spine_shift_rtl,$(patsubst rtl/scan_clock_controller.sv,$(SPINE_SCAN_EARLY)/scan_clock_controller.sv,$(SPINE_SCAN_RTL)),$(SPINE_SCAN_EARLY)/run)
 	grep -E '^(SPINE SCAN (PASS|FAIL)|SCAN ENABLE|exit)|after the scan_en port' $(SPINE_SCAN_EARLY)/run/shift.log | head -n 8
 	grep -qx 'SPINE SCAN FAIL' $(SPINE_SCAN_EARLY)/run/shift.log
