@@ -306,13 +306,13 @@ clusters                   23                14                8 x 23 + 14
 spare cells                391               238               3,366 (8 x 391 + 238)
 flip-flops, gates, ties    46, 276, 69       28, 168, 42
 spare cell area            47.3 um2          28.8 um2
-share of placed cells      1.43% of 27,382   1.25% of 18,995   1.41% of 238,051
+share of placed cells      1.42% of 27,458   1.33% of 17,927   1.42% of 237,591
 =========================  ================  ================  ==========================
 
 ``make check-targets`` counts the spares apart from the logic and holds each level's
 share between 1% and 2%. The hold buffers, the SLVT share and the planned size of
 235,000 cells are measured on the logic alone, as in release 1.0, so the spares do not
-move them. The logic holds 234,685 placed cells (8 x 26,991 + 18,757).
+move them. The logic holds 234,225 placed cells (8 x 27,067 + 17,689).
 
 The reach of the clusters is measured from the centre of every register of a level to
 the centre of the nearest spare flip-flop and of the nearest spare gate (any spare that
@@ -322,10 +322,10 @@ is neither a flip-flop nor a tie), as a Manhattan distance.
 Registers                               Flip-flop,       Gate,            Reach
                                         largest / mean   largest / mean
 ======================================  ===============  ===============  ========
-slice, 2,685 registers                  16.4 / 7.7 um    15.4 / 6.6 um    20 um
-top, 3,715 registers in the turn        22.9 / 9.5 um    20.0 / 7.9 um    30 um
+slice, 2,685 registers                  16.7 / 7.6 um    15.5 / 6.5 um    20 um
+top, 3,709 registers in the turn        20.2 / 9.4 um    20.0 / 7.9 um    30 um
 regions
-top, 20 registers in the centre         116.7 / 82.0 um  115.5 / 81.0 um  130 um
+top, 26 registers in the centre         117.2 / 78.3 um  116.0 / 77.2 um  130 um
 channel
 ======================================  ===============  ===============  ========
 
@@ -333,9 +333,9 @@ On the grid alone no point of the slice's core lies more than 15 um from a clust
 anchor. The flip-flops sit at one end of their cluster's rows, which adds up to about
 2 um. In the top's turn regions the largest distance lies between two clusters of a
 band, and the turn banks' control registers move with placement (20.2 and 22.9 um in
-two trial builds), so their reach is 30 um.
+two builds), so their reach is 30 um.
 
-Placement puts 20 of the top's control registers in the centre channel: the two reset
+Placement puts 26 of the top's control registers in the centre channel: the two reset
 synchronizers, the top's exchange-phase and reset registers, the drain counter and
 control registers of the top turn bank and the APB fan-out's registers, which serve
 both columns from the middle. No spare may stand there, so these registers reach the

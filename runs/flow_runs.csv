@@ -47,3 +47,9 @@ spine_signoff_second,final,0.0514,0.000,0.0098,,0,2791.1
 spine_signoff_second,sign-off,0.083,0.000,0.009,,0,2547.6
 slice_release_1.0,sign-off,0.024,0.000,0.007,,0,3488.6
 spine_release_1.0,sign-off,0.083,0.000,0.009,,0,2547.6
+slice_spares_group_roots,final,0.0027,0.000,0.0051,,0,
+slice_spares_nearest_leaf,final,0.0168,0.000,0.0082,,0,
+slice_release_1.1,final,0.0080,0.000,0.0058,18,0,3581.0
+slice_release_1.1,sign-off,0.008,0.000,0.005,,0,3558.1
+spine_release_1.1,final,0.0661,0.000,0.0005,2,0,51156.0
+spine_release_1.1,sign-off,0.056,0.000,0.007,,0,2452.2

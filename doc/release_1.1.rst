@@ -1,0 +1,69 @@
+Release 1.1
+===========
+
+Release 1.1 makes the base layers of both levels ready for a late change in the metal
+layers alone, makes every build repeat, and adds a scan capture test against the RTL.
+The outline, the pins and their order and the port lists of both levels are those of
+release 1.0, so integration's floorplan and pin planning stand.
+
+Status
+------
+
+The release is not yet recorded. Its layouts are built from commit ``62d6468`` and
+later commits change records and documents only. Both whole runs of the sign-off
+command pass on them, and so does every own check of ``make signoff`` that has run on
+them (``runs/release_1.1_progress.rst``). ``make signoff`` from a clean checkout with
+an empty build folder and the release runs of the sign-off command (``--release``) at
+both levels have not run yet. Until they pass, release 1.0 (commit ``5f31f71``) stays
+the current release.
+
+Changes against release 1.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Change
+     - What
+     - Checked by
+   * - spare cells
+     - 23 clusters of 17 cells in each slice and 14 at the top, 3,366 spares in all, inputs tied, outputs open, kept and fixed; the spare flip-flops on the leaf clock of their nearest flip-flop and in no chain (floorplan.rst, section "Spare cells")
+     - ``make check-targets`` (share and reach), ``make check-floorplan`` (no spare in a notch, a channel or a chain), the whole runs
+   * - revision fields
+     - ``SLICE_ID`` bits 15:12 and ``SPINE_ID`` at 0xF00, 1 at both levels, each bit from a tie pair of its own, so that one V1 via sets the other value (interface.rst, floorplan.rst section "Revision fields")
+     - bench runs ``apb`` and ``preset``, ``make revision-check``, ``make revision-change``
+   * - repeatable build
+     - the scan-enable tree takes its sinks and old buffers in name order, and the slice's placed DEF has a rule of its own
+     - ``make repeat-check``
+   * - scan capture test
+     - load, two-pulse capture and unload on the final netlists, every captured bit against the RTL (scan.rst, section "Capture simulation")
+     - ``make scan-capture-check``, ``make spine-scan-capture-check`` and their failing cases
+   * - mutant 92
+     - a test at the earliest exchange after ``scan_mode`` falls, and the ``mode_pulse`` run under the stimulus that the specification forbids
+     - bench run ``scan``, ``make bench-mode-pulse``, ``make bench-selftest``
+   * - scan input buffers
+     - every ``scan_in`` port of the slice has a held buffer
+     - the slice's whole run (``electrical``)
+   * - views against 1.0
+     - the outline, the pins, their order and the ports of both levels' views
+     - ``make views-compare``
+
+The RTL changes once for the revision fields (commits ``d83faa0`` and ``5824024``). The
+specification now holds ``scan_mode`` low for at least four ``xclk`` cycles once
+lowered (spec.rst, section "Scan clock controller").
+
+Open items
+----------
+
+* ``make signoff`` from a clean checkout and the release runs at both levels, as above.
+* The ``pclk`` chain of each slice has 31 flip-flops against 50 and 51 in the 51 ``xclk``
+  chains, which misses the 2% balance (``signoff/pending``).
+* The spine's Liberty views read ``apb_prdata[13]`` to ``[15]`` up to 43 ps more
+  optimistic than flat timing at SS (``make views-check``, ``signoff/pending``).
+* The slice's setup margin is +8.4 ps against +24.0 ps in release 1.0, on the ``xrst_n``
+  input, where this build's routing repair put a hold buffer (runs/release_1.1_progress.rst).
+* Mutant 92 survives sign-off, since no stimulus that the specification allows shows it.
+* Not verified: the slice bench's ``shift`` run on a netlist, and capture at speed. There
+  is no ATPG pattern set and no fault coverage figure.
+* The IR drop is static.
