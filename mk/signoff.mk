@@ -1,7 +1,7 @@
 # hand-off views and the full sign-off of both levels
 # include after the slice, spine and target rules
 
-.PHONY: views signoff signoff-slice signoff-spine signoff-scripts
+.PHONY: views signoff signoff-slice signoff-spine signoff-scripts flat-libs
 
 # views
 # Both levels' timing views are written one corner a session from the routed layout, on
@@ -129,26 +129,34 @@ signoff-spine: $(SPINE_OUT)/final.odb $(SPINE_OUT)/final.gds
 	signoff run signoff/$(SPINE).toml --record --out $(SIGNOFF_OUT)/$(SPINE)
 
 step = { $(MAKE) --no-print-directory $(1) && echo "pass $(1)" >> $(SIGNOFF_LOG) || echo "FAIL $(1)" >> $(SIGNOFF_LOG); }
+# Flat timing runs its two corners side by side, in a lane beside the simulations, the
+# drop analysis and the views; the two repeated builds come last, since they take every
+# core. The flat libraries are made first, as both lanes read them.
+flat-libs: $(call flat_libs,$(SS_LIBS) $(FF_LIBS))
+
 signoff-scripts:
 	$(call step,check-floorplan)
 	$(call step,check-targets)
-	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(call step,flat-timing MODE=$(mode) CORNER=$(corner));))
-	$(call step,scan-shift-check)
-	$(call step,spine-scan-shift-check SPINE_SCAN_NETLIST=$(SPINE_OUT)/final.v SPINE_SCAN_SLICE_NETLIST=$(SLICE_OUT)/final.v)
-	$(call step,scan-capture-check)
-	$(call step,scan-capture-selftest)
-	$(call step,spine-scan-capture-check)
-	$(call step,spine-scan-capture-selftest)
-	$(call step,shift-ir)
-	$(call step,ir-maps)
-	$(call step,views-check)
-	$(call step,views-compare)
-	$(call step,views-compare-selftest)
-	$(call step,shift-timing)
-	$(call step,revision-check)
-	$(call step,revision-check-selftest)
-	$(call step,revision-change)
-	$(call step,revision-change-selftest)
+	$(MAKE) --no-print-directory flat-libs
+	( $(foreach mode,$(SIGNOFF_MODES),{ $(call step,flat-timing MODE=$(mode) CORNER=ss) & \
+	    $(call step,flat-timing MODE=$(mode) CORNER=ff) & wait; };) ) & \
+	( $(call step,scan-shift-check); \
+	  $(call step,spine-scan-shift-check SPINE_SCAN_NETLIST=$(SPINE_OUT)/final.v SPINE_SCAN_SLICE_NETLIST=$(SLICE_OUT)/final.v); \
+	  $(call step,scan-capture-check); \
+	  $(call step,scan-capture-selftest); \
+	  $(call step,spine-scan-capture-check); \
+	  $(call step,spine-scan-capture-selftest); \
+	  $(call step,shift-ir); \
+	  $(call step,ir-maps); \
+	  $(call step,views-check); \
+	  $(call step,views-compare); \
+	  $(call step,views-compare-selftest); \
+	  $(call step,shift-timing); \
+	  $(call step,revision-check); \
+	  $(call step,revision-check-selftest); \
+	  $(call step,revision-change); \
+	  $(call step,revision-change-selftest) ) & \
+	wait
 	$(call step,repeat-check)
 	$(call step,repeat-check-selftest)
 
