@@ -61,8 +61,14 @@ Open items
   chains, which misses the 2% balance (``signoff/pending``).
 * The spine's Liberty views read ``apb_prdata[13]`` to ``[15]`` up to 43 ps more
   optimistic than flat timing at SS (``make views-check``, ``signoff/pending``).
-* The slice's setup margin is +8.4 ps against +24.0 ps in release 1.0, on the ``xrst_n``
-  input, where this build's routing repair put a hold buffer (runs/release_1.1_progress.rst).
+* Both levels meet timing with less margin than in release 1.0: setup +8.4 ps at the
+  slice (+24.0 ps in 1.0) and +55.8 ps at the top (+82.7 ps), hold +5.0 and +7.0 ps
+  (+7.0 and +9.2 ps). No constraint, margin or repair setting changed. The slice's worst
+  path is the ``xrst_n`` input, where the repair at global routing put a hold buffer
+  (``hold9194``, 28 ps at SS) that the routed layout no longer needs: in the flow's own
+  timing the path keeps 25.9 ps of hold at FF with it, of which the buffer takes 13.7 ps.
+  A scripted change on the routed database that removes such buffers would give the
+  margin back and has not been made (runs/release_1.1_progress.rst).
 * Mutant 92 survives sign-off, since no stimulus that the specification allows shows it.
 * Not verified: the slice bench's ``shift`` run on a netlist, and capture at speed. There
   is no ATPG pattern set and no fault coverage figure.

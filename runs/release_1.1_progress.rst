@@ -48,7 +48,12 @@ under the port's budget of 80% of the period. In release 1.0 it had +36.6 ps; in
 build the repair at global routing put a hold buffer on it (``hold9194``, 28 ps), and
 the capturing register's clock arrives 43 ps before the mean arrival from which the
 budget counts. The constraints, margins and repair settings are those of release 1.0,
-so this is the margin of this draw of the flow, not one given away by a setting.
+so this is the margin of this draw of the flow, not one given away by a setting. The
+buffer is no longer needed on the routed layout: in the flow's own timing of the final
+database the path keeps 25.9 ps of hold at FF, of which the buffer takes 13.7 ps, and
+35.3 ps at SS. A scripted change on the routed database that takes out such buffers
+would give back about 28 ps on this path, and the slice's worst path would then be
+``exchange_en`` at +18.9 ps. It has not been made.
 
 Top
 ---
