@@ -17,7 +17,7 @@ To rebuild release 1.0, clone the repository, check out the tag `v1.0` (commit 5
 
 ## Status
 
-Every figure below comes from the layouts built from commit 62d6468 (later commits change records and documents only), with the run that made it: the whole runs of the sign-off command with `--record` (`runs/release_1.1_progress.rst`, `runs/signoff.csv`) and the project's own checks on the same layouts. Two builds of both levels from the same commit in separate folders wrote the same final DEF and netlist as the build that was signed off (`make repeat-check`). One target of the specification is missed and stands in `signoff/pending`, the balance of the `pclk` chain, and the views check of the project finds the spine's Liberty optimistic on three APB read ports, also listed there. The RTL changed once after its freeze, for the revision fields (commits d83faa0 and 5824024). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in a trial from a clean clone of commit 62d6468 with an empty HOME, in 19 minutes.
+Every figure below comes from the layouts built from commit 62d6468 (later commits change records and documents only), with the run that made it: the whole runs of the sign-off command with `--record` (`runs/release_1.1_progress.rst`, `runs/signoff.csv`) and the project's own checks on the same layouts. Two builds of both levels from the same commit in separate folders wrote the same final DEF and netlist as the build that was signed off (`make repeat-check`). One target of the specification is missed and stands in `signoff/pending`, the balance of the `pclk` chain, and the views check of the project finds the spine's Liberty optimistic on three APB read ports, also listed there. The RTL changed once after its freeze, for the revision fields (commits d83faa0 and 5824024). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in trials from clean clones with an empty HOME: on commit 62d6468 in 19 minutes, and on commit bc4b56d in 26 minutes on a machine shared with another run. Later commits change this README only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
