@@ -9,13 +9,14 @@ release 1.0, so integration's floorplan and pin planning stand.
 Status
 ------
 
-The release is not yet recorded. Its layouts are built from commit ``62d6468`` and
-later commits change records and documents only. Both whole runs of the sign-off
-command pass on them, and so does every own check of ``make signoff`` that has run on
-them (``runs/release_1.1_progress.rst``). ``make signoff`` from a clean checkout with
-an empty build folder and the release runs of the sign-off command (``--release``) at
-both levels have not run yet. Until they pass, release 1.0 (commit ``5f31f71``) stays
-the current release.
+Release 1.1 is commit ``e11a8de``. ``make signoff`` ran from a clean clone of that
+commit with an empty build folder and an empty HOME: it built both levels from the RTL,
+signed each off in full (SIGNOFF PASS, 27 checks at the slice and 29 at the top) and
+passed every own check but the views check, which fails as listed below. The release
+runs of the sign-off command then passed at both levels on the same build
+(``runs/release_1.1.rst``). The layouts are those of the earlier whole runs
+(``runs/release_1.1_progress.rst``): both runs wrote the same figures. Release 1.0
+(commit ``5f31f71``) stays buildable from its commit, as the README says.
 
 Changes against release 1.0
 ---------------------------
@@ -56,7 +57,6 @@ lowered (spec.rst, section "Scan clock controller").
 Open items
 ----------
 
-* ``make signoff`` from a clean checkout and the release runs at both levels, as above.
 * The ``pclk`` chain of each slice has 31 flip-flops against 50 and 51 in the 51 ``xclk``
   chains, which misses the 2% balance (``signoff/pending``).
 * The spine's Liberty views read ``apb_prdata[13]`` to ``[15]`` up to 43 ps more
@@ -67,8 +67,12 @@ Open items
   path is the ``xrst_n`` input, where the repair at global routing put a hold buffer
   (``hold9194``, 28 ps at SS) that the routed layout no longer needs: in the flow's own
   timing the path keeps 25.9 ps of hold at FF with it, of which the buffer takes 13.7 ps.
-  A scripted change on the routed database that removes such buffers would give the
-  margin back and has not been made (runs/release_1.1_progress.rst).
+  Three trial builds asked the slice's flow for the margin: the repair on extracted
+  wires aiming at 25 ps, the same with rounds of small gains, and a later clock at the
+  two port registers. The best reached +17.9 ps in the flow's own timing against
+  +9.1 ps, and none was kept (``runs/slice_margin_trials.rst``). The top has had no
+  trial. Both stand in ``signoff/pending`` (rows ``release_margin.slice`` and
+  ``release_margin.top``).
 * Mutant 92 survives sign-off, since no stimulus that the specification allows shows it.
 * Not verified: the slice bench's ``shift`` run on a netlist, and capture at speed. There
   is no ATPG pattern set and no fault coverage figure.

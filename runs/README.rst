@@ -34,6 +34,7 @@ Record                           Decision
 ``release_1.1_progress.rst``     whole runs of both levels on the release 1.1 layouts, own
                                  checks
 ``release_1.0.rst``              ``make signoff`` from a clean clone, release runs, 1.0
+``release_1.1.rst``              ``make signoff`` from a clean clone, release runs, 1.1
 ``slice_margin_trials.rst``      three trial builds that asked for the slice's setup margin
                                  of release 1.0, none kept
 ===============================  ==============================================================

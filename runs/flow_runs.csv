@@ -56,3 +56,5 @@ spine_release_1.1,sign-off,0.056,0.000,0.007,,0,2452.2
 slice_margin_m1,final,0.0179,0.000,0.0064,,,
 slice_margin_m2,final,0.0179,0.000,0.0064,,,
 slice_margin_m3,final,0.0124,0.000,0.0028,,,3577.0
+slice_release_1.1_clean_clone,sign-off,0.008,0.000,0.005,,0,3558.1
+spine_release_1.1_clean_clone,sign-off,0.056,0.000,0.007,,0,2452.2

@@ -16,9 +16,11 @@ The cause
 The two worst paths of the release build end at the registers of the ``xrst_n`` and
 ``exchange_en`` ports, beside their pins, under the ports' budget of 80% of the period
 (``constraints/exchange_slice.sdc``). The budget counts from the mean clock arrival at
-the registers, 294 ps at SS, which falls on a register behind a data clock gate. The two
-port registers hang on an ungated branch of group clock 0 and see their clock at 252 ps,
-42 ps before that mean; the clock gates' own delay (35 ps) sets most of that gap. On the
+the registers, taken at the register whose arrival lies nearest to the mean at both
+corners; in the flow's timing that is a spare flip-flop behind a data clock gate, whose
+clock arrives at 294 ps at SS (sign-off's mean at SS is 274 ps). The two port registers
+hang on an ungated branch of group clock 0 and see their clock at 252 ps, 42 ps before
+that reference; the clock gates' own delay (35 ps) sets most of that gap. On the
 ``xrst_n`` path the repair at global routing put a hold buffer (``hold9194``, 27 ps),
 which leaves that path at +9.1 ps in the flow's timing and +8.4 ps in sign-off. The
 ``exchange_en`` path has +19.1 ps. Both registers launch into paths with more than
