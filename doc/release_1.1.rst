@@ -60,7 +60,11 @@ Open items
 * The ``pclk`` chain of each slice has 31 flip-flops against 50 and 51 in the 51 ``xclk``
   chains, which misses the 2% balance (``signoff/pending``).
 * The spine's Liberty views read ``apb_prdata[13]`` to ``[15]`` up to 43 ps more
-  optimistic than flat timing at SS (``make views-check``, ``signoff/pending``).
+  optimistic than flat timing at SS (``make views-check``, ``signoff/pending``). Release
+  1.0 passed this check. Flat timing in ``func`` adds a delay for inputs that switch
+  together at the top's three OR gates on these bits, which flat timing in ``capture``
+  and the view, written with ``scan_mode`` free, do not add (``runs/release_1.1.rst``,
+  section "Views check"). No change has been tried.
 * Both levels meet timing with less margin than in release 1.0: setup +8.4 ps at the
   slice (+24.0 ps in 1.0) and +55.8 ps at the top (+82.7 ps), hold +5.0 and +7.0 ps
   (+7.0 and +9.2 ps). No constraint, margin or repair setting changed. The slice's worst

@@ -136,6 +136,33 @@ with the survivors that doc/verification.rst lists (3, 11, 20 and 22; 92, 94, 96
 and 107); coverage 100% of 167 lines and 61 branches. The record check compared its 18
 figures with ``runs/signoff.csv`` and passed.
 
+Views check
+-----------
+
+After the run, the views check's flat and view sides were run again on the same build
+with path and delay reports for ``apb_prdata[12]``, ``[13]`` and ``[15]``, in each mode
+apart. On ``apb_prdata[13]`` the worst setup path runs from slice 3's revision register
+through the slice's output buffer and three OR gates of the top in both modes, with the
+same slews at every gate input. Flat timing in ``func`` adds to each of the three OR
+gates a delay for inputs that switch together (14.4, 11.3 and 15.2 ps), and flat timing
+in ``capture`` adds none:
+
+==============================  ===============  ===============
+``apb_prdata[13]``, SS          setup slack      hold slack
+==============================  ===============  ===============
+flat, ``func``                  8965.7 ps        634.5 ps
+flat, ``capture``               9009.1 ps        651.7 ps
+spine Liberty view              9007.6 ps        650.9 ps
+==============================  ===============  ===============
+
+``apb_prdata[15]`` reads the same way (8960.8, 9004.9 and 9003.5 ps of setup slack).
+The view, written with ``scan_mode`` free, has the capture-mode delays on these three
+bits, and the check, which takes the worse of the two modes on the flat side, finds it
+optimistic. The reading in ``release_1.1_progress.rst``, a sharper edge from the slice
+view's output model, does not hold: the slice's buffer gives the same slew in both
+modes. ``signoff/pending`` carries the new reading. Why the delay for inputs that switch
+together falls on these three bits alone was not found.
+
 README figures against this run
 -------------------------------
 
