@@ -64,7 +64,8 @@ Open items
   1.0 passed this check. Flat timing in ``func`` adds a delay for inputs that switch
   together at the top's three OR gates on these bits, which flat timing in ``capture``
   and the view, written with ``scan_mode`` free, do not add (``runs/release_1.1.rst``,
-  section "Views check"). No change has been tried.
+  section "Views check"). A trial view written with ``scan_mode`` held at 0 leaves that
+  delay out as well, so the layout tool's view writer does not model it in either mode.
 * Both levels meet timing with less margin than in release 1.0: setup +8.4 ps at the
   slice (+24.0 ps in 1.0) and +55.8 ps at the top (+82.7 ps), hold +5.0 and +7.0 ps
   (+7.0 and +9.2 ps). No constraint, margin or repair setting changed. The slice's worst

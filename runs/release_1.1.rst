@@ -158,7 +158,12 @@ spine Liberty view              9007.6 ps        650.9 ps
 ``apb_prdata[15]`` reads the same way (8960.8, 9004.9 and 9003.5 ps of setup slack).
 The view, written with ``scan_mode`` free, has the capture-mode delays on these three
 bits, and the check, which takes the worse of the two modes on the flat side, finds it
-optimistic. The reading in ``release_1.1_progress.rst``, a sharper edge from the slice
+optimistic. A trial view of the SS corner, written from the same build with
+``scan_mode`` held at 0 in an otherwise unchanged views constraint file, read the same
+42.71 ps on ``apb_prdata[15]``: the layout tool's view writer leaves the delay for inputs
+that switch together out in either mode. That trial view also lost the paths through
+the capture gate, so that 4,615 port checks at the tile ports and ``exchange_en`` read up to 31.6 ps above
+flat timing; it is no candidate for the hand-off. The reading in ``release_1.1_progress.rst``, a sharper edge from the slice
 view's output model, does not hold: the slice's buffer gives the same slew in both
 modes. ``signoff/pending`` carries the new reading. Why the delay for inputs that switch
 together falls on these three bits alone was not found.
