@@ -17,7 +17,7 @@ To rebuild release 1.0, clone the repository, check out commit 5f31f71 with an e
 
 ## Status
 
-Every figure below comes from release 1.1, commit e11a8de, built and checked by `make signoff` from a clean clone (`runs/release_1.1.rst`): the whole runs of the sign-off command with `--record` (`runs/signoff.csv`), its release runs, and the project's own checks of the same run, which gave the same figures as the earlier runs on the layouts of commit 62d6468 (`runs/release_1.1_progress.rst`). Two more builds of both levels in the same run wrote the same final DEF and netlist (`make repeat-check`). One target of the specification is missed and stands in `signoff/pending`, the balance of the `pclk` chain; the views check of the project finds the spine's Liberty optimistic on three APB read ports, and both levels keep less setup and hold margin than in release 1.0; both are listed there too. The RTL changed once after its freeze, for the revision fields (commits d83faa0 and 5824024). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in trials from clean clones with an empty HOME: on commit 62d6468 in 19 minutes, and on commit 4205d2c in 25 minutes on a machine shared with a sign-off run. Later commits change records and documents only.
+Every figure below comes from release 1.1, commit e11a8de, built and checked by `make signoff` from a clean clone (`runs/release_1.1.rst`): the whole runs of the sign-off command with `--record` (`runs/signoff.csv`), its release runs, and the project's own checks of the same run, which gave the same figures as the earlier runs on the layouts of commit 62d6468 (`runs/release_1.1_progress.rst`). Two more builds of both levels in the same run wrote the same final DEF and netlist (`make repeat-check`). One target of the specification is missed and stands in `signoff/pending`, the balance of the `pclk` chain; the views check of the project finds the spine's Liberty optimistic on three APB read ports, and both levels keep less setup and hold margin than in release 1.0; both are listed there too. The RTL changed once after its freeze, for the revision fields (commits d83faa0 and 5824024). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in trials from clean clones with an empty HOME: on commit 62d6468 in 19 minutes, on commit 4205d2c in 25 minutes on a machine shared with a sign-off run, on commit fd6d6fe in 22 minutes and on commit ced11ce in 22 minutes. Later commits change records, documents and the reasons in `signoff/pending` only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
