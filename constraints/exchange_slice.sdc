@@ -118,7 +118,9 @@ if {$constraint_mode in {func capture flow views}} {
       }
     }
   }
-  foreach way {input output} ports {scan_in scan_out} sign {1 -1} {
+  # The top passes a chain's end to its own scan_out port under a budget of half a period
+  # too, so the slice keeps a tenth of a period of it for the top's buffer and wiring.
+  foreach way {input output} ports {scan_in scan_out} sign {1 -1} share {0.50 0.60} {
     set on_pclk {}
     set on_xclk {}
     foreach port [get_ports "$ports\[*\]"] {
@@ -129,7 +131,7 @@ if {$constraint_mode in {func capture flow views}} {
       }
     }
     if {[llength $on_xclk]} {
-      port_delay $way xclk [expr {$sign * $facing_register}] [expr {0.50 * $xclk_period}] $on_xclk
+      port_delay $way xclk [expr {$sign * $facing_register}] [expr {$share * $xclk_period}] $on_xclk
     }
     if {[llength $on_pclk]} {
       port_delay $way pclk [expr {$sign * 0.03 * $pclk_period}] [expr {0.50 * $pclk_period}] $on_pclk

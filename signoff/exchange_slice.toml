@@ -59,10 +59,14 @@ modes = ["func", "capture"]
 input_pct = [0, 80]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "capture"]
 input_pct = [3, 50]
-output_pct = [-3, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_pct = [-3, 60]
 
 # in shift the same times face the phases
 

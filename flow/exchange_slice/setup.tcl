@@ -51,6 +51,10 @@ set clock_max_slew 60
 # hold, repaired at SS and FF in one session
 set hold_margin 5
 
+# The last repair, on routed wires, keeps more hold in hand than the earlier ones, since
+# the least hold at FF moves by a few ps from one draw of the flow to another.
+set routed_hold_margin 8
+
 # detailed routing, M1 to M6
 set route_bottom_layer M2
 set route_top_layer M6
