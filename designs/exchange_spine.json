@@ -15,6 +15,7 @@
     "rtl/slice_apb.sv",
     "rtl/exchange_slice.sv",
     "rtl/turn_stage.sv",
+    "rtl/read_mask.sv",
     "rtl/apb_fanout.sv",
     "rtl/scan_clock_controller.sv",
     "rtl/exchange_spine.sv"

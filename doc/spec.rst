@@ -125,7 +125,7 @@ Both resets must be asserted for at least four cycles of both ``xclk`` and ``pcl
 APB
 ---
 
-``apb_fanout`` decodes ``apb_paddr[11:8]`` into the eight slices' ``apb_psel``, passes the other APB inputs to all slices, and ORs the slices' ``apb_prdata`` and ``apb_pready``. Values 8 to 15 are answered by the fan-out itself: 8 to 14 with ``apb_pslverr`` from a register, and 15, the spine's own page, with ``SPINE_ID`` and its revision field. Every APB output of a slice and of the spine starts at a register, because the port budgets leave no time for a decoder and a read multiplexer between the ports. A slice captures its read data and ``apb_pready`` at the edge at which it accepts a transfer, normally the end of the setup phase, and drives zero otherwise.
+``apb_fanout`` decodes ``apb_paddr[11:8]`` into the eight slices' ``apb_psel``, passes the other APB inputs to all slices, ORs the slices' ``apb_pready``, and ORs their ``apb_prdata``, each taken through a gate of its own while that slice's ``apb_pready`` is high. Values 8 to 15 are answered by the fan-out itself: 8 to 14 with ``apb_pslverr`` from a register, and 15, the spine's own page, with ``SPINE_ID`` and its revision field. Every APB output of a slice and of the spine starts at a register, because the port budgets leave no time for a decoder and a read multiplexer between the ports. A slice captures its read data and ``apb_pready`` at the edge at which it accepts a transfer, normally the end of the setup phase, and drives zero otherwise.
 
 Clocks
 ------
@@ -206,10 +206,12 @@ Port                       Clock  Spine                            Slice
 ``ring_out_*``             xclk   output delay 55%
 ``apb_*``                  pclk   50% each way                     60% each way
 ``scan_in``, ``scan_out``  shift  against ``shift_clk_out``        against the chain's phase
+``scan_in``                chain  held low                         input delay 50%
+``scan_out``               chain  output delay 50%                 output delay 60%
 ``scan_en``                tclk   setup and hold against ``tclk``  internal, constant in a mode
 =========================  =====  ===============================  ============================
 
-The tile ports leave the top 15% of the period (136 ps) for the port buffer, the wire and any offset between the slices' clock and the top's. A ring hop leaves 5% for the channel and the skew between slices. ``exchange_en`` and the resets are registered beside the slice pin and driven from a top register, so the top has 80% of the period, less its own clock-to-output, for the distribution. Flat timing of the whole spine is the final check of these budgets.
+The tile ports leave the top 15% of the period (136 ps) for the port buffer, the wire and any offset between the slices' clock and the top's. A ring hop leaves 5% for the channel and the skew between slices. Outside shift, a chain's ends are timed on its functional clock (``chain`` in the table), and a slice's ``scan_out`` leaves the top 10% of the period (91 ps on ``xclk``) for the port buffer and the wire to the spine's own ``scan_out``. ``exchange_en`` and the resets are registered beside the slice pin and driven from a top register, so the top has 80% of the period, less its own clock-to-output, for the distribution. Flat timing of the whole spine is the final check of these budgets.
 
 Power
 -----

@@ -28,6 +28,7 @@ module apb_fanout
   logic                     spine_ready;
   logic [REVISION_BITS-1:0] revision;
   logic [REVISION_BITS-1:0] revision_read;
+  logic [SLICES-1:0][APB_DATA_BITS-1:0] slice_read;
 
   always_ff @(posedge apb_clock) begin
     reset_n <= presetn;
@@ -80,10 +81,22 @@ module apb_fanout
                                                     (APB_DATA_BITS'(TILES_PER_SLICE) << 8) |
                                                     APB_DATA_BITS'((1 << TILES_PER_SLICE) - 1);
 
+  // read data of each slice, in the cycle that it completes
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice_read
+    read_mask #(
+      .WIDTH(APB_DATA_BITS),
+      .USED(READ_BITS)
+    ) u_mask (
+      .data(slice_prdata[i]),
+      .enable(slice_pready[i]),
+      .masked(slice_read[i])
+    );
+  end
+
   always_comb begin
     apb_prdata = '0;
     for (int i = 0; i < SLICES; i++) begin
-      apb_prdata = apb_prdata | (slice_prdata[i] & READ_BITS);
+      apb_prdata = apb_prdata | slice_read[i];
     end
     apb_prdata[15:12] = apb_prdata[15:12] | revision_read;
   end

@@ -12,6 +12,7 @@ rtl/revision_field.sv
 rtl/slice_apb.sv
 rtl/exchange_slice.sv
 rtl/turn_stage.sv
+rtl/read_mask.sv
 rtl/apb_fanout.sv
 rtl/scan_clock_controller.sv
 rtl/exchange_spine.sv
