@@ -64,6 +64,7 @@
     "files": [
       "rtl/reset_synchronizer.sv",
       "rtl/turn_stage.sv",
+      "rtl/read_mask.sv",
       "rtl/apb_fanout.sv",
       "rtl/scan_clock_controller.sv",
       "rtl/exchange_spine.sv",

@@ -59,14 +59,10 @@ modes = ["func", "capture"]
 input_pct = [0, 80]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
 input_pct = [3, 50]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "capture"]
-output_pct = [-3, 60]
+output_pct = [-3, 50]            # the constraints give the xclk chain ends 60%, so that the top keeps 10%
 
 # in shift the same times face the phases
 
