@@ -9,14 +9,16 @@ release 1.0, so integration's floorplan and pin planning stand.
 Status
 ------
 
-Release 1.1 is commit ``e11a8de``. ``make signoff`` ran from a clean clone of that
+Release 1.1 is commit ``41ef2c6``. ``make signoff`` ran from a clean clone of that
 commit with an empty build folder and an empty HOME: it built both levels from the RTL,
 signed each off in full (SIGNOFF PASS, 27 checks at the slice and 29 at the top) and
-passed every own check but the views check, which fails as listed below. The release
-runs of the sign-off command then passed at both levels on the same build
-(``runs/release_1.1.rst``). The layouts are those of the earlier whole runs
-(``runs/release_1.1_progress.rst``): both runs wrote the same figures. Release 1.0
-(commit ``5f31f71``) stays buildable from its commit, as the README says.
+passed every own check but the flat timing in ``capture`` at FF, which misses hold by
+0.3 ps on one path, as listed below. The release runs of the sign-off command then
+passed at both levels on the same build (``runs/release_1.1.rst``). A first recording
+on commit ``e11a8de`` failed the views check and kept less margin than release 1.0 at
+both levels (``runs/release_1.1_e11a8de.rst``); the last three changes in the table
+below followed from it. Release 1.0 (commit ``5f31f71``) stays buildable from its
+commit, as the README says.
 
 Changes against release 1.0
 ---------------------------
@@ -49,8 +51,18 @@ Changes against release 1.0
    * - views against 1.0
      - the outline, the pins, their order and the ports of both levels' views
      - ``make views-compare``
+   * - read-data gates
+     - the APB fan-out takes each slice's read data through an AND2 of its own while that slice's ``apb_pready`` is high (``rtl/read_mask.sv``), so that no OR gate of the top sees two slices' constant revision registers
+     - ``make views-check`` (``runs/views_check_trials.rst``), the bench and the equivalence check of the whole runs
+   * - slice ``scan_out`` budget
+     - the slice's ``xclk`` chain ends are timed against 60% of the period, which leaves the top 10% for its port buffer and wire (spec.rst, section "Port budgets")
+     - the whole runs; the top's setup slack went from +55.8 to +75.2 ps (``runs/margin_trials.rst``)
+   * - slice routed hold margin
+     - the slice's repair on routed wires keeps 8 ps of hold, the earlier repairs 5 ps
+     - the slice's whole run: hold +7.5 ps at FF
 
-The RTL changes once for the revision fields (commits ``d83faa0`` and ``5824024``). The
+The RTL changes for the revision fields (commits ``d83faa0`` and ``5824024``) and for
+the read-data gates that keep their zero bits apart (commit ``108f1f5``). The
 specification now holds ``scan_mode`` low for at least four ``xclk`` cycles once
 lowered (spec.rst, section "Scan clock controller").
 
@@ -59,25 +71,20 @@ Open items
 
 * The ``pclk`` chain of each slice has 31 flip-flops against 50 and 51 in the 51 ``xclk``
   chains, which misses the 2% balance (``signoff/pending``).
-* The spine's Liberty views read ``apb_prdata[13]`` to ``[15]`` up to 43 ps more
-  optimistic than flat timing at SS (``make views-check``, ``signoff/pending``). Release
-  1.0 passed this check. Flat timing in ``func`` adds a delay for inputs that switch
-  together at the top's three OR gates on these bits, which flat timing in ``capture``
-  and the view, written with ``scan_mode`` free, do not add (``runs/release_1.1.rst``,
-  section "Views check"). A trial view written with ``scan_mode`` held at 0 leaves that
-  delay out as well, so the layout tool's view writer does not model it in either mode.
-* Both levels meet timing with less margin than in release 1.0: setup +8.4 ps at the
-  slice (+24.0 ps in 1.0) and +55.8 ps at the top (+82.7 ps), hold +5.0 and +7.0 ps
-  (+7.0 and +9.2 ps). No constraint, margin or repair setting changed. The slice's worst
-  path is the ``xrst_n`` input, where the repair at global routing put a hold buffer
-  (``hold9194``, 28 ps at SS) that the routed layout no longer needs: in the flow's own
-  timing the path keeps 25.9 ps of hold at FF with it, of which the buffer takes 13.7 ps.
-  Three trial builds asked the slice's flow for the margin: the repair on extracted
-  wires aiming at 25 ps, the same with rounds of small gains, and a later clock at the
-  two port registers. The best reached +17.9 ps in the flow's own timing against
-  +9.1 ps, and none was kept (``runs/slice_margin_trials.rst``). The top has had no
-  trial. Both stand in ``signoff/pending`` (rows ``release_margin.slice`` and
-  ``release_margin.top``).
+* Flat timing in ``capture`` at FF misses hold by 0.3 ps on one tile input into slice 6
+  (``tile_rx_sel[330]``), whose register is clocked 43 ps after the mean arrival from
+  which the input's minimum delay counts; ``func`` keeps +1.6 ps there, and the top's
+  sign-off, which reads the slice through its views, passes. The first recording kept
+  +6.0 ps. A trial build whose functional repair kept 20 ps of margin on the tile inputs,
+  in place of 15 ps, read +4.1 ps there and is not in the release
+  (``signoff/pending``, ``runs/release_1.1.rst``).
+* The top meets timing with less margin than in release 1.0: setup +75.2 ps at SS
+  (+82.7 ps in 1.0) and hold +7.1 ps at FF (+9.2 ps). The slice's chain ends no longer
+  limit it. A repair in ``func`` with the top's chain ends 10% tighter reached +78.9 ps
+  and lost hold (+5.8 ps), and a routed hold margin of 3 ps padded every end within the
+  repair's allowance for coupling until its round failed and was undone; neither is in
+  the release (``runs/margin_trials.rst``, ``signoff/pending``). The slice keeps the
+  margins of release 1.0 (+29.6 and +7.5 ps).
 * Mutant 92 survives sign-off, since no stimulus that the specification allows shows it.
 * Not verified: the slice bench's ``shift`` run on a netlist, and capture at speed. There
   is no ATPG pattern set and no fault coverage figure.

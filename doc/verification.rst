@@ -195,6 +195,8 @@ With both benches the slice's run leaves no survivor, also after the change to t
 
 Both runs are on the tree with the revision fields, the ``mode_pulse`` run and the first exchange after test mode (``signoff run signoff/exchange_slice.toml --only bench,mutants``, 5 minutes, and ``signoff run signoff/exchange_spine.toml --only mutants``, 14 minutes). The slice's draw took two mutants from the revision logic. The ``apb_word`` decode of ``revision_read`` inverted is caught by the ``window`` run, and ``apb_reset_n`` stuck at 1 in the reset of ``revision_read`` was proved to change no output and replaced. The spine bench alone catches 29 of 30 and 18 of 20 of the slice's draw, as before. Line and branch coverage over the spine bench's runs stays at 100% (``signoff run signoff/exchange_spine.toml --only coverage``). The spine's draw leaves the same survivors as before, 3, 11, 20 and 22 of the whole draw and 92, 94, 96, 97 and 107 of the control draw, and none of them lies in the revision logic.
 
+On the tree with the read-data gates of the APB fan-out (commit ``108f1f5``), the whole draw of the spine changed ahead of its survivors, and the same four mutants of the whole draw are numbered 3, 12, 21 and 23 in the runs of release 1.1 (``runs/release_1.1.rst``). The control draw and its survivors stay as they were. The table below keeps the earlier numbers.
+
 Because the draws took little from the new logic, 25 changes of its conditions, terms, register bits and resets were also made by hand in a copy of ``apb_fanout`` and ``slice_apb`` and run through the spine bench's eleven runs in Verilator. Twenty-one are caught, all in the ``apb`` run. The other four change no output: ``reset_n`` stuck at 1 in the spine page's accept, and the lost reset of ``spine_ready``, of the spine page's ``revision_read`` and of the slice's ``revision_read``. In reset the accept term is low and the registers are cleared, and either alone keeps them at zero.
 
 Survivors
@@ -362,6 +364,14 @@ TT view. Against the functional mode alone the ``xclk`` arcs are pessimistic by 
 capture gate's delay, 33 to 35 ps at SS on the tile inputs' hold and the tile outputs'
 setup. A spine view written on the slice's former views, from the router's own
 extraction, failed the check at FF on 721 port checks, by up to 4.1 ps.
+
+In release 1.1 as first built, the zero bits of the slices' revision fields reached
+``apb_prdata[13]`` to ``[15]`` through OR gates at which two slices' constant registers
+met, and flat timing in ``func`` added there a delay for inputs that switch together,
+which no view of that netlist carries: the check failed by up to 42.7 ps. Each slice's
+read data now passes gates of its own (``rtl/read_mask.sv``), and on the layouts of
+commit ``41ef2c6`` the view reads no port more than 0.13 ps above flat timing at SS and
+FF (``runs/views_check_trials.rst``, ``runs/release_1.1.rst``).
 
 Failing cases
 ~~~~~~~~~~~~~

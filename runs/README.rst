@@ -34,7 +34,12 @@ Record                           Decision
 ``release_1.1_progress.rst``     whole runs of both levels on the release 1.1 layouts, own
                                  checks
 ``release_1.0.rst``              ``make signoff`` from a clean clone, release runs, 1.0
+``release_1.1_e11a8de.rst``      ``make signoff`` from a clean clone, release runs, 1.1 as
+                                 first built, views check failing
+``margin_trials.rst``            trial builds for the margins of release 1.0: three on the
+                                 slice, none kept; the slice's ``scan_out`` budget and
+                                 routed hold margin, kept; two on the top, not kept
+``views_check_trials.rst``       two trial views and two trial builds for the views check,
+                                 the read-data gates kept
 ``release_1.1.rst``              ``make signoff`` from a clean clone, release runs, 1.1
-``slice_margin_trials.rst``      three trial builds that asked for the slice's setup margin
-                                 of release 1.0, none kept
 ===============================  ==============================================================

@@ -58,3 +58,14 @@ slice_margin_m2,final,0.0179,0.000,0.0064,,,
 slice_margin_m3,final,0.0124,0.000,0.0028,,,3577.0
 slice_release_1.1_clean_clone,sign-off,0.008,0.000,0.005,,0,3558.1
 spine_release_1.1_clean_clone,sign-off,0.056,0.000,0.007,,0,2452.2
+views_trial_t1,final,0.0631,0.000,-0.0006,,,
+views_trial_t2,final,0.0515,0.000,0.0101,,,
+slice_scan_out_m4,final,0.0144,0.000,0.0061,,,3582
+slice_scan_out_m4,sign-off timing,0.0296,0.000,0.0058,,,
+slice_hold_m4c,final,0.0144,0.000,0.0084,,,3583
+slice_release_1.1_41ef2c6,sign-off,0.0296,0.000,0.0075,,0,3560.0
+spine_release_1.1_41ef2c6,sign-off,0.0752,0.000,0.0071,,0,2563.3
+spine_chain_ends_s1,final,0.0480,0.000,0.0021,,,
+spine_chain_ends_s1,sign-off timing,0.0789,0.000,0.0058,,,
+spine_hold_s2,final,0.0482,0.000,-0.0018,,,
+spine_tile_hold_f1,final,0.0399,0.000,-0.0007,,,
