@@ -176,7 +176,7 @@ The spine is tested with mux-D full scan through 128 chains, loaded and unloaded
 =================  =========================================================================================
 Signal             Tester waveform
 =================  =========================================================================================
-``scan_mode``      high for the whole test, low in functional operation
+``scan_mode``      high for the whole test, low in functional operation, changes only while ``xclk`` is low or stopped
 ``tclk``           400 MHz, free running while ``scan_mode`` is high
 ``scan_en``        changes within 1.25 ns after a rising edge of ``tclk``, high to shift and low to capture
 ``scan_in``        changes within 1.25 ns after a rising edge of ``shift_clk_out`` and then holds for the frame
@@ -273,4 +273,10 @@ the M9 straps of VDD and VSS, on which the chip's bumps land at the points of
 ``signoff/exchange_spine.toml``. It obstructs the implant layers and M1 to M6 over the
 whole die except the eight notches, where the column's clock and sync repeater blocks
 stand and the top has no cell or wire below M7, and M7 and M8 over the whole die.
+
+The RTL's ``synchronizer``, ``reset_synchronizer`` and ``clock_gate`` wrappers
+instantiate kit flip-flops and clock gates. Simulate the RTL with models of them that
+update like nonblocking assignments. A model in which the second stage of a synchronizer
+takes the first stage's new value at the same edge moves every crossing and reset
+release one edge earlier than the interface chapter gives.
 

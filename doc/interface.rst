@@ -28,7 +28,7 @@ Name                   Value  Meaning
 Spine ports
 -----------
 
-Tile *k* (0 to 63) belongs to slice *k* / 8 as its local tile *k* mod 8. Its bits sit at ``tile_tx_data[32k+31:32k]``, ``tile_tx_valid[k]``, ``tile_rx_sel[6k+5:6k]``, ``tile_rx_data[32k+31:32k]`` and ``tile_rx_valid[k]``.
+Tile *k* (0 to 63) belongs to slice *k* / 8 as its local tile *k* mod 8. Its bits sit at ``tile_tx_data[32k+31:32k]``, ``tile_tx_valid[k]``, ``tile_rx_sel[6k+5:6k]``, ``tile_rx_data[32k+31:32k]`` and ``tile_rx_valid[k]``. For another T, tile *k* is local tile *k* mod T of slice *k* / T, the spine has 8T tiles with ports for each, and ``LANE_EN`` and ``VALID_ERR`` have T bits, ``LANE_EN`` resetting to all ones.
 
 =================  ===  =====  ========================================================  ==================================================
 Port               Dir  Width  Clock                                                     Function
@@ -116,7 +116,7 @@ Turns are crossed from slice 3 to slice 4 (top turn) and from slice 7 to slice 0
 
 At a slice's own ports, ``ring_out`` lane *t* of group 0 is the injection register of local tile *t*, and lane 8 *g* + *t* of group *g* (1 to 6) is the ring register that loaded ``ring_in`` lane 8 (*g* - 1) + *t* at the edge before. Every ring and injection register loads at each edge of the exchange phase and its drain window and while the slice is in reset, and holds at every other edge. The data bits of an injection register also hold while the lane is disabled, and its valid bit then loads zero. ``ring_in`` group 6 is read only by the receive multiplexers.
 
-``tile_rx_data`` is defined only in a cycle in which ``tile_rx_valid`` is high. While the lane is disabled, and after the drain window, it holds its last value. In other cycles with ``tile_rx_valid`` low its value is free.
+``tile_rx_data`` is defined only in a cycle in which ``tile_rx_valid`` is high. While the lane is disabled it holds its last value. After the drain window it holds its last value until the next phase or an ``xrst_n``, in which the registers of enabled lanes load. In other cycles with ``tile_rx_valid`` low its value is free.
 
 Registers
 ---------
@@ -163,7 +163,9 @@ Case                                                   Outcome
 lane disabled by a ``LANE_EN`` write while its tile    Transmits in cycles *e* and *e* + 1 use the old setting, in cycle *e* + 2
 transmits                                              either setting, and from cycle *e* + 3 the new one. A word is delivered
                                                        whole or not accepted, never repeated. Refused transmits with valid high
-                                                       set ``VALID_ERR``. The lane's ``tile_rx_valid`` is low from cycle *e* + 4.
+                                                       set ``VALID_ERR``. The lane's ``tile_rx_valid`` follows the old setting
+                                                       through cycle *e* + 2, either setting in cycle *e* + 3, and the new one
+                                                       from cycle *e* + 4.
 lane enabled again                                     The same cycles apply. No word of that lane from before the write
                                                        reappears at any port.
 valid error and its clear in the same ``xclk`` cycle   The set wins, and the bit stays set.

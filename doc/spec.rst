@@ -62,7 +62,7 @@ Exchange phase
 
 ``exchange_en`` is registered once at the top near its port and again at each slice's pin and at each turn bank. A transmit in cycle *m* is accepted when ``exchange_en`` was high in cycle *m* - 2, ``tile_tx_valid`` is high, the lane is enabled and the slice is out of reset. An accepted transmit sets the injection valid bit, and the word enters the ring.
 
-After the last accepted cycle *L* of a phase, the clock gates of the slices and of the turn banks stay open for the drain window of 12 cycles (``DRAIN_CYCLES``), through edge *L* + 12. The longest path delivers its word in cycle *L* + 11, and the valid bits clear by draining, since nothing valid enters after the phase. ``tile_rx_valid`` is therefore low from cycle *L* + 12 until the next phase.
+The last accepted cycle *L* of a phase is the last cycle in which a transmit can be accepted (``exchange_en`` high in cycle *L* - 2), whether or not a tile sends in it. After it, the clock gates of the slices and of the turn banks stay open for the drain window of 12 cycles (``DRAIN_CYCLES``), through edge *L* + 12. The longest path delivers its word in cycle *L* + 11, and the valid bits clear by draining, since nothing valid enters after the phase. ``tile_rx_valid`` is therefore low from cycle *L* + 12 until the next phase.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -83,16 +83,16 @@ A disabled lane accepts no transmit, and a transmit valid on it is a valid error
 Valid-error capture
 -------------------
 
-A valid error is ``tile_tx_valid`` high in a cycle in which the transmit would be accepted except that the lane is disabled. It sets a sticky bit of that lane in the ``xclk`` domain. The level of each sticky bit crosses into ``pclk`` through a synchronizer, and ``VALID_ERR`` shows it.
+A valid error is ``tile_tx_valid`` high in a cycle in which the transmit would be accepted except that the lane is disabled. It sets a sticky bit of that lane in the ``xclk`` domain. The level of each sticky bit crosses into ``pclk`` through a synchronizer, and ``VALID_ERR`` shows it. A valid error in cycle *m* sets the sticky bit at ``xclk`` edge *m*. A read accepted at the second ``pclk`` edge after that edge or earlier does not show it, one accepted at the third may, and one accepted at the fourth or later does.
 
 A write of one to a ``VALID_ERR`` bit starts a clear handshake:
 
-#. The clear request of that bit rises in ``pclk`` at the write's edge.
-#. It reaches ``xclk`` through a synchronizer. At the first ``xclk`` edge at which it is seen high, the sticky bit is cleared, unless a new valid error sets it at the same edge. The set wins.
+#. The clear request of that bit rises in ``pclk`` at the write's edge *W*. Let *e* be the first ``xclk`` edge after *W*.
+#. It reaches ``xclk`` through a synchronizer. At the first ``xclk`` edge at which it is seen high, the sticky bit is cleared, unless a new valid error sets it at the same edge. The set wins. This is edge *e* + 2 or *e* + 3. An error at edge *e* + 1 or earlier is cleared, one at *e* + 2 may be, and one at *e* + 3 or later leaves the bit set.
 #. The acknowledge, a registered copy of the synchronized request, returns to ``pclk`` through a synchronizer, and the request falls when it is seen.
 #. The handshake ends when the returned acknowledge has fallen.
 
-While the handshake runs, the bit reads zero. A read after its end shows the synchronized sticky bit, which by then reflects the clear. For ``pclk`` at 100 MHz and ``xclk`` at 1.1 GHz the handshake lasts at most 8 ``pclk`` cycles. A write of one to a bit whose handshake is still running is ignored.
+While the handshake runs, the bit reads zero. A read after its end shows the synchronized sticky bit, which by then reflects the clear. For ``pclk`` at 100 MHz and ``xclk`` at 1.1 GHz the handshake lasts 6 to 8 ``pclk`` cycles: a read or a write of one accepted at edge *W* + 5 or earlier finds it running, and one accepted at *W* + 8 or later finds it ended. A write of one to a bit whose handshake is still running is ignored.
 
 Resets
 ------
@@ -107,12 +107,16 @@ Reset                              Effect
 ``xrst_n`` alone                   Clears every valid bit, select register and control register in the ``xclk``
                                    domain: ring, turn, injection and receive valid bits, the ``exchange_en``
                                    registers, the drain counts and the ``VALID_ERR`` sticky bits. Words in flight
-                                   are lost. The lane enables and every synchronizer stage keep their values.
-                                   If *a* is the first ``xclk`` edge after ``xrst_n`` falls at the port,
-                                   ``tile_rx_valid`` is low from cycle *a* + 3.
+                                   are lost. The lane enables and every synchronizer stage keep their values. If
+                                   *a* is the first ``xclk`` edge after ``xrst_n`` falls at the port,
+                                   ``tile_rx_valid`` is low from cycle *a* + 3. Words shown before cycle *a* + 3
+                                   are those of normal operation.
 ``presetn`` alone                  Clears the APB interface and the clear requests, and returns ``LANE_EN`` to all
-                                   ones. Exchange traffic of enabled lanes continues. A disabled lane is enabled
-                                   again two or three ``xclk`` cycles after the reset reaches the slice.
+                                   ones. Exchange traffic of enabled lanes continues. If *a* is the first ``pclk``
+                                   edge after ``presetn`` falls at the port, a transfer accepted at edge *a* or
+                                   *a* + 1 completes normally, and from edge *a* + 2 no transfer is accepted and
+                                   ``LANE_EN`` is all ones. A disabled lane is enabled again in the cycles given
+                                   for a ``LANE_EN`` write that takes effect at edge *a* + 2.
 =================================  ===============================================================================
 
 First transfers after a reset:
@@ -120,7 +124,7 @@ First transfers after a reset:
 * ``xrst_n``: the top's ``exchange_en`` register acts from edge *r* + 3 and the slice's from *r* + 4. The first transmit that can be accepted is in cycle *r* + 5, and only when ``exchange_en`` was high in cycle *r* + 3. A transmit in cycle *r* + 4 is never accepted.
 * ``presetn``: a slice or the unmapped decoder first accepts an APB transfer at edge *r* + 4. A transfer that started earlier waits with ``apb_pready`` low and completes then.
 
-Both resets must be asserted for at least four cycles of both ``xclk`` and ``pclk`` after power-up, with both clocks running, so that every synchronizer stage is flushed.
+Both resets must be asserted for at least four cycles of both ``xclk`` and ``pclk`` after power-up, with both clocks running, so that every synchronizer stage is flushed. After power-up, a pulse of either reset acts even when no clock edge falls within it, since its synchronizer asserts at once.
 
 APB
 ---
@@ -161,7 +165,7 @@ The controller follows the on-chip clock control of *At-speed test design with o
 
 In ``func`` the controller passes ``xclk`` to the slices and turn banks, holds the shift phases low and holds the internal scan enable low. Its state is held idle while ``scan_mode`` is low, which serves as its reset.
 
-In ``shift`` it holds ``xclk`` off. The port ``scan_en`` is synchronized into ``tclk`` by one stage. The internal scan enable, which drives the slices' ``scan_en`` and the select of every group clock mux, rises with the port while every phase is low. If the ``tclk`` stage first samples the port high at rising edge *s* of ``tclk``, phase 0's gate enable is set at edge *s* + 1, and phase *k* rises at edge *s* + 2 + *k*, so that each frame of four ``tclk`` periods pulses every phase once. Frames repeat while the synchronized ``scan_en`` is high. When it falls, the current frame completes, the phases stay low, and the internal scan enable falls one ``tclk`` cycle after the last phase has fallen. The muxes therefore switch only between two low clocks, and no mode change makes an extra edge. The gate enables are registered on ``tclk``, so phases start and stop only on ``tclk`` edges and never carry a short pulse.
+In ``shift`` it holds ``xclk`` off. The port ``scan_en`` is synchronized into ``tclk`` by one stage. The internal scan enable, which drives the slices' ``scan_en`` and the select of every group clock mux, rises with the port while every phase is low. If the ``tclk`` stage first samples the port high at rising edge *s* of ``tclk``, phase 0's gate enable is set at edge *s* + 1, and phase *k* rises at edge *s* + 2 + *k*, so that each frame of four ``tclk`` periods pulses every phase once. Frames repeat while the synchronized ``scan_en`` is high. Frame *j*, whose phase 0 rises at edge *s* + 2 + 4 *j*, runs when the ``tclk`` stage has sampled the port high at edge *s* + 4 *j*. When the synchronized ``scan_en`` falls, the current frame completes, the phases stay low, and the internal scan enable falls one ``tclk`` cycle after the last phase has fallen. The muxes therefore switch only between two low clocks, and no mode change makes an extra edge. The gate enables are registered on ``tclk``, so phases start and stop only on ``tclk`` edges and never carry a short pulse.
 
 In ``capture`` the internal scan enable is synchronized into ``xclk`` over three falling-edge stages. When its fall has passed the third stage, the controller releases exactly two back-to-back ``xclk`` pulses through a clock gate and then holds ``xclk`` off until the internal scan enable has risen and fallen again.
 
