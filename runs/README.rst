@@ -42,4 +42,6 @@ Record                           Decision
 ``views_check_trials.rst``       two trial views and two trial builds for the views check,
                                  the read-data gates kept
 ``release_1.1.rst``              ``make signoff`` from a clean clone, release runs, 1.1
+``document_rules_probe.rst``     cycle rules of the documents probed in simulation, one
+                                 weakness of a one-edge ``scan_en`` pulse listed
 ===============================  ==============================================================
