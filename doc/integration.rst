@@ -178,7 +178,8 @@ Signal             Tester waveform
 =================  =========================================================================================
 ``scan_mode``      high for the whole test, low in functional operation, changes only while ``xclk`` is low or stopped
 ``tclk``           400 MHz, free running while ``scan_mode`` is high
-``scan_en``        changes within 1.25 ns after a rising edge of ``tclk``, high to shift and low to capture
+``scan_en``        changes within 1.25 ns after a rising edge of ``tclk``, high to shift and low to capture;
+                   once raised, stays high over at least two rising edges of ``tclk``
 ``scan_in``        changes within 1.25 ns after a rising edge of ``shift_clk_out`` and then holds for the frame
 ``scan_out``       sampled at the first rising edge of ``shift_clk_out`` after the phase edge that shifted it,
                    where it has been stable for at least 1.25 ns

@@ -43,5 +43,6 @@ Record                           Decision
                                  the read-data gates kept
 ``release_1.1.rst``              ``make signoff`` from a clean clone, release runs, 1.1
 ``document_rules_probe.rst``     cycle rules of the documents probed in simulation, one
-                                 weakness of a one-edge ``scan_en`` pulse listed
+                                 weakness of a one-edge ``scan_en`` pulse listed, since
+                                 excluded by the test protocol
 ===============================  ==============================================================

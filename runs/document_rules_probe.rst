@@ -84,14 +84,17 @@ A receiver whose source lane is enabled by the same write first gets a valid wor
 accepted first. This follows from the rule that ``tile_rx_valid`` is high only for an
 accepted transmit and needs no sentence of its own.
 
-One weakness was found and is not covered by the documents. When ``scan_en`` is sampled
-high at one ``tclk`` edge only and falls before the next falling edge, which the test
-protocol allows, the internal scan enable falls with the port for up to half a ``tclk``
-period before the controller's hold register takes it (0.95 ns in the probe, port
-falling 0.3 ns after *s*). Every phase and the capture clock are low then, so the group
-muxes switch between low clocks. The capture stages may see the short fall and release
-their two pulses during the frame, while the muxes select the shift phases again: the
-probe gave four capture pulses in place of two, the first pair reaching only the top's
-``xrst_n`` reset synchronizer, which loads its own value while ``xrst_n`` is held high.
-With the port falling 1.0 ns after *s* there was no extra pulse. The frame count and
-the final capture were as specified.
+One weakness was found that the documents did not cover when the probe ran. When
+``scan_en`` is sampled high at one ``tclk`` edge only and falls before the next falling
+edge, which the test protocol then allowed, the internal scan enable falls with the port
+for up to half a ``tclk`` period before the controller's hold register takes it (0.95 ns
+in the probe, port falling 0.3 ns after *s*). Every phase and the capture clock are low
+then, so the group muxes switch between low clocks. The capture stages may see the short
+fall and release their two pulses during the frame, while the muxes select the shift
+phases again: the probe gave four capture pulses in place of two, the first pair
+reaching only the top's ``xrst_n`` reset synchronizer, which loads its own value while
+``xrst_n`` is held high. With the port falling 1.0 ns after *s* there was no extra
+pulse. The frame count and the final capture were as specified. The test protocol in the
+integration notes now excludes such a pulse: ``scan_en``, once raised, stays high over
+at least two rising edges of ``tclk``. No simulation was run after that change, which
+touched the documents alone.
