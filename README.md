@@ -17,7 +17,7 @@ To rebuild release 1.0, clone the repository, check out commit 5f31f71 with an e
 
 ## Status
 
-Every figure below comes from release 1.1, commit 41ef2c6, built and checked by `make signoff` from a clean clone (`runs/release_1.1.rst`): the whole runs of the sign-off command with `--record` (`runs/signoff.csv`), its release runs, and the project's own checks of the same run. Two more builds of both levels in the same run wrote the same final DEF and netlist (`make repeat-check`). Two targets stand in `signoff/pending`: the balance of the `pclk` chain, and flat timing across the slices, which misses hold by 0.3 ps at FF in `capture`; the top also keeps less setup and hold margin than in release 1.0, which is listed there too. The RTL changed after its freeze for the revision fields (commits d83faa0 and 5824024) and for the read-data gates that keep their zero bits apart (commit 108f1f5). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in trials from clean clones with an empty HOME: on commit fd6d6fe in 22 minutes, on commit ced11ce in 22 minutes, on commit 41ef2c6 in 22 minutes on a machine shared with the release's `make signoff`, and on commit ed581a4 in 8 minutes. Later commits change records and documents only.
+Every figure below comes from release 1.1, commit 41ef2c6, built and checked by `make signoff` from a clean clone (`runs/release_1.1.rst`): the whole runs of the sign-off command with `--record` (`runs/signoff.csv`), its release runs, and the project's own checks of the same run. Two more builds of both levels in the same run wrote the same final DEF and netlist (`make repeat-check`). Two targets stand in `signoff/pending`: the balance of the `pclk` chain, and flat timing across the slices, which misses hold by 0.3 ps at FF in `capture`; the top also keeps less setup and hold margin than in release 1.0, which is listed there too. The RTL changed after its freeze for the revision fields (commits d83faa0 and 5824024) and for the read-data gates that keep their zero bits apart (commit 108f1f5). CI (`.ci/run`, which calls `make ci`) passed 22 of 22 steps in trials from clean clones with an empty HOME: on commit fd6d6fe in 22 minutes, on commit ced11ce in 22 minutes, on commit 41ef2c6 in 22 minutes on a machine shared with the release's `make signoff`, on commit ed581a4 in 8 minutes, and on commit fcd868c in 6 minutes. Later commits change records and documents only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
